@@ -1,0 +1,412 @@
+=====================================
+itapua-vr visibility resolver
+=====================================
+
+1 Overview
+==========
+
+itapua-vr resolves the visible coverage of vector paths in one 32 x 32 pixel
+screen tile at a time. It sits between the tile binner and the blender of the
+vector-graphics GPU. The binner sends each tile's configuration, path and edge
+records on a 128-bit AXI4-Stream. The block returns 8-bit visible coverage,
+sixteen pixels a beat, on a second 128-bit AXI4-Stream.
+
+Paths are resolved front to back. The coverage of each path is computed
+analytically from signed area and cover, passed through the path's fill rule,
+and clipped against what earlier opaque paths left visible. A tile stops
+fetching paths as soon as every pixel is hidden.
+
+The block is built on ASAP7 at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C) in two
+levels. The top level, ``itapua_vr``, holds the stream interfaces, the eight
+SRAM macros, the tile loader, the path fetch, the active-edge unit, the
+broadcast and the output collector. Eight copies of the hardened partition
+``vr_lane`` (``u_lane0`` to ``u_lane7``) each resolve one row of the current
+eight-row band.
+
+The main figures are given in the following table.
+
+============================  ======================================
+Item                          Value
+============================  ======================================
+Clock                         ``clk``, 941 ps (func), 4.0 ns (shift)
+Tile                          32 x 32 pixels, 4 bands of 8 rows
+Input                         128-bit AXI4-Stream, one beat a cycle
+Output                        128-bit AXI4-Stream, 16 pixels a beat
+Tile capacity                 512 edges, 256 paths
+Active edges                  24 per band
+Crossing rate                 8 row crossings a cycle
+Output rate                   16 pixels a cycle
+Position precision            1/256 pixel
+Area precision                1/65,536 pixel
+Coverage                      8 bits
+============================  ======================================
+
+2 Data formats
+==============
+
+2.1 Units
+---------
+
+All positions are relative to the tile's top-left corner. x grows to the
+right and y grows downward. Pixel (c, r) covers x in [c, c + 1) and y in
+[r, r + 1). Positions are fixed point with 8 fractional bits, so one unit is
+1/256 pixel. Every interval in y is half-open: an edge covers [ys, ye), row r
+covers [256 r, 256 r + 256) and band b covers [2048 b, 2048 b + 2048) in
+position units.
+
+The notation below is used throughout. ``floor`` rounds toward negative
+infinity, and ``>>>`` is an arithmetic right shift, which is the same floor
+division by a power of two.
+
+2.2 Input stream records
+------------------------
+
+Every input beat carries one record, identified by ``s_axis_tuser[1:0]``.
+
+=========  ===================  ==========================================
+tuser      Record               Content
+=========  ===================  ==========================================
+0          Configuration        Tile tag, first beat of every tile
+1          Path                 One path, followed by its edge beats
+2          Edge pair            Two 64-bit edges of the current path
+3          Reserved             Dropped, sets status bit 0
+=========  ===================  ==========================================
+
+``s_axis_tlast`` marks the last beat of a tile. It may be set on a beat of any
+kind, and the beat itself is processed as usual first.
+
+The configuration record holds these fields. All other bits are reserved and
+ignored.
+
+=========  ============  =================================================
+Bits       Field         Meaning
+=========  ============  =================================================
+[31:0]     tile_tag      Returned in the tile's status beat
+=========  ============  =================================================
+
+The path record holds these fields.
+
+=========  ============  =================================================
+Bits       Field         Meaning
+=========  ============  =================================================
+[7:0]      order         Front-to-back position, 0 is the front
+[8]        fill          Fill rule, 0 nonzero, 1 even-odd
+[9]        opaque        1: the path hides what lies behind it
+[19:10]    edge_count    Number of edges that follow, 0 to 512
+=========  ============  =================================================
+
+An edge pair beat holds edge k in bits [63:0] and edge k + 1 in bits
+[127:64]. When the path's edge count is odd, the upper half of its last beat
+is ignored. Edges of one path are sorted by ys, smallest first.
+
+Each edge holds these fields.
+
+=========  ============  =================================================
+Bits       Field         Meaning
+=========  ============  =================================================
+[15:0]     x0            x at y = ys, signed, 8 fractional bits
+[29:16]    ys            Start y, unsigned, 8 fractional bits
+[43:30]    ye            End y, unsigned, 8 fractional bits
+[62:44]    slope         dx/dy, signed, 12 fractional bits
+[63]       winding       0 adds +1 to the winding number, 1 adds -1
+=========  ============  =================================================
+
+The slope covers [-64, 64). The binner splits or clamps edges that are
+flatter. An edge adds its winding to every point to its right, so a path
+drawn clockwise in screen coordinates (y down) with winding 0 on its
+downward edges and 1 on its upward edges covers its interior with +1.
+
+2.3 Output stream beats
+-----------------------
+
+Each visible row leaves as two beats, half 0 (pixels 0 to 15) and then half 1
+(pixels 16 to 31). Pixel 16 h + i of a row is in ``m_axis_tdata[8 i + 7 : 8 i]``
+of half h. After the last row of a tile, one status beat is sent with
+``m_axis_tlast`` set.
+
+``m_axis_tuser`` is given in the following table.
+
+=========  ============  =================================================
+Bits       Field         Meaning
+=========  ============  =================================================
+[7:0]      order         Path order of the row, 0 in a status beat
+[12:8]     row           Row 0 to 31 of the tile, 0 in a status beat
+[13]       half          0 for pixels 0 to 15, 1 for pixels 16 to 31
+[14]       status        1 in the status beat, which also has tlast
+[15]       reserved      0
+=========  ============  =================================================
+
+The status beat's data is given in the following table.
+
+=========  ==================  ===========================================
+Bits       Field               Meaning
+=========  ==================  ===========================================
+[8:0]      flags               Status flags of section 2.4
+[31:9]     reserved            0
+[63:32]    tile_tag            From the configuration record, else 0
+[79:64]    edge_broadcasts     Edges broadcast to the lanes, saturating
+[95:80]    broadcast_cycles    Cycles from the first to the last edge
+                               broadcast of each path-band, inclusive,
+                               summed over the tile, saturating
+[111:96]   tile_cycles         Cycles from the tile's start command to
+                               its status beat write, saturating
+[127:112]  reserved            0
+=========  ==================  ===========================================
+
+The three counters are performance figures. ``edge_broadcasts`` is exact for
+a tile whose flag 8 is clear. The two cycle counters depend on the timing of
+both streams and are not predicted by the reference model.
+
+2.4 Status flags
+----------------
+
+Each flag is sticky for its tile and is reported in the tile's status beat.
+The following table gives each case and its outcome.
+
+=====  ========================  =============================================
+Flag   Case                      Outcome
+=====  ========================  =============================================
+0      Reserved record kind      Beat dropped
+1      Duplicate path order      Later record and its edges dropped; this
+                                 also covers a 257th path
+2      Missing path order        An order below the highest loaded one has
+                                 no record; it is skipped
+3      Edge store overflow       Edges past the 512th dropped, the path keeps
+                                 the edges that were stored
+4      Edge count mismatch       Edge beat with no open path (dropped), or a
+                                 path record or tlast before the count was
+                                 reached (path keeps the edges received)
+5      Active edge overflow      Edges past 24 in one band dropped for the
+                                 rest of that path
+6      Missing configuration     First beat of the tile is not a
+                                 configuration record; tile_tag is 0 and the
+                                 beat is processed as its own kind
+7      Reserved                  0
+8      Full coverage             Every pixel of the tile ended hidden
+=====  ========================  =============================================
+
+An edge beat counts toward the current path's edge count even when it
+carries the pad half of an odd count. Extra edge beats past the count are
+dropped and set flag 4. A later configuration record within the same tile is
+dropped and sets flag 4.
+
+3 Processing
+============
+
+3.1 Tile flow
+-------------
+
+The tile store has two banks. The loader writes an arriving tile into the
+load bank while the other bank is resolved. When the last beat of a tile has
+been written, the load bank is complete and ``s_axis_tready`` stays low until
+the banks swap. The banks swap when the load bank is complete and the
+resolving bank's fetch has ended. The fetch ends after the last edge read of
+the tile has returned and its tile-end command has been issued, or when the
+tile stopped on full coverage. At most four tiles may be between their start
+command and their status beat. The swap waits while four are.
+
+Each swap starts one tile. Tiles are numbered modulo 8 in the order they
+start. The tile number travels with every broadcast command and with the
+lanes' coverage flags, so that a flag of an earlier tile can never act on a
+later one.
+
+3.2 Path fetch and bands
+------------------------
+
+The path fetch walks the path table in increasing order, skipping orders
+with no record. For each path it walks the bands 0 to 3. In band b with top
+T = 2048 b it does the following.
+
+1. It reads the path's next edges in stored order while their start band
+   ``ys >>> 11`` is at most b. An edge whose extent in the band,
+   ``[max(ys, T), min(ye, T + 2048))``, is empty is discarded. Every other
+   edge is added to the active list, or dropped with flag 5 when 24 are
+   already active. Reading stops at the first edge whose start band exceeds
+   b, which stays unread for the next band.
+2. It broadcasts every active edge once, one a cycle. After its broadcast an
+   edge whose ye is at most T + 2048 is retired.
+3. If at least one edge was broadcast in the band, it broadcasts one
+   path-band end command with the path's order, fill rule and opaque flag.
+
+After band 3 the active list is empty, since no edge reaches below y = 8192.
+Edges are sorted by ys, so an edge with a start band below b is read in band
+b only when the binner broke the sort order. Its part above band b is then
+lost.
+
+Each edge broadcast carries these values, computed in the top after the
+edge is selected.
+
+==========  =========  ======================================================
+Field       Format     Value
+==========  =========  ======================================================
+x           s12.12     ``(x0 << 4) + ((slope * (T - ys)) >>> 8)``
+slope       s7.12      The edge's slope
+inverse     u8.12      ``min(2^20 - 1, floor(2^24 / |slope|))``, and
+                       2^20 - 1 for a zero slope
+y0          u4.8       ``max(ys, T) - T``
+y1          u4.8       ``min(ye, T + 2048) - T``
+winding     1 bit      The edge's winding
+==========  =========  ======================================================
+
+x is 24 bits wide and the product ``slope * (T - ys)`` is formed exactly
+before the shift.
+
+3.3 Row crossing
+----------------
+
+Lane l computes the crossing of row 8 b + l. Its rows span
+R = 256 l to R + 256 in band coordinates.
+
+::
+
+    ya = max(y0, R)          yb = min(y1, R + 256)
+    if ya >= yb: no crossing
+    xa = (x * 256 + slope * ya) >>> 12
+    xb = (x * 256 + slope * yb) >>> 12
+    dy = yb - ya                          (1 to 256)
+    xl = min(xa, xb)         xr = max(xa, xb)
+    s  = +1 for winding 0, -1 for winding 1
+
+The boundary height h(X) is the y extent of the crossing between xl and a
+vertical line at position X, for xl < X:
+
+::
+
+    h(X) = min(dy, (min(X - xl, 65535) * inverse) >>> 12)
+
+The crossing touches columns c0 to c1:
+
+::
+
+    c0 = xl >>> 8
+    c1 = (xr - 1) >>> 8   if xr > xl, else c0
+    cs = max(c0, 0)       ce = min(c1, 31)
+
+If c0 > 31 the crossing lies right of the tile and changes nothing. If
+c1 < 0 it lies left of the tile, and acc[0] gains s * dy * 256. Otherwise
+each column c from cs to ce contributes as follows, and if xl < 0 acc[0]
+also gains s * h(0) * 256 for the part left of the tile.
+
+::
+
+    xe   = max(xl, 256 c)                xx = min(xr, 256 c + 256)
+    hin  = 0 if xl >= 256 c, else h(256 c)
+    hout = dy if xr <= 256 c + 256, else h(256 c + 256)
+    dyc  = hout - hin
+    area = (dyc * (512 c + 512 - xe - xx)) >>> 1
+    acc[c]     += s * area
+    acc[c + 1] += s * (256 * dyc - area)
+
+The width of a crossing is the number of columns, ce - cs + 1. A lane writes
+up to ``PIXELS_PER_CROSSING`` columns, and the carry into the column after the
+last one, in one cycle. A wider crossing takes
+ceil(width / ``PIXELS_PER_CROSSING``) cycles. A crossing with no effect, and
+a broadcast whose band extent misses the lane's row, takes one cycle.
+
+The accumulator has 33 signed entries of 22 bits. Entry 32 only receives the
+carry past column 31 and is never read. With at most 24 crossings in a row
+and at most 65,536 added to an entry by one crossing, an entry and every
+running sum stay within +-1,572,864, so 22 bits never overflow.
+
+3.4 Resolve
+-----------
+
+At a path-band end the lane hands its accumulator bank to the resolve stage
+and continues in the other bank. Resolve computes, for each pixel i of the
+row:
+
+::
+
+    A    = acc[0] + ... + acc[i]
+    a    = min(|A|, 65536)                       nonzero rule
+    m    = |A| mod 131072                        even-odd rule
+    a    = m if m <= 65536, else 131072 - m      even-odd rule
+    cov  = min(255, (a * 255 + 32768) >> 16)
+    out  = min(cov, vis[row][i])
+    vis[row][i] = vis[row][i] - out              opaque paths only
+
+The row is sent when at least one pixel has out > 0, and is otherwise
+dropped. Resolve clears the accumulator bank as it reads it, so a bank always
+returns to the front end cleared.
+
+A lane holds the visibility of its four rows, 128 pixels of 8 bits. A tile
+start command sets all of them to 255 when it reaches the resolve stage, in
+order with the previous tile's path-band ends. The lane's ``full`` flag is
+set when all 128 values are 0, and carries the number of the tile whose
+visibility it describes.
+
+A tile end command reaches the resolve stage after the tile's last path-band
+end. The lane then sends its end token, after its last row of the tile. The
+token carries the lane's ``full`` flag, and the status beat's flag 8 is the
+AND of the eight tokens' flags.
+
+3.5 Full-coverage stop
+----------------------
+
+When all eight lanes report ``full`` for the resolving tile, the path fetch
+issues no further edge reads. The stop reaches the edge-read port within
+eight cycles of the visibility write that hid the last pixel: lane
+visibility write (cycle 0), lane ``full`` register (1), top capture register
+(2), eight-way AND register (3), no edge read issued from cycle 4. An RTL
+assertion checks the bound in every bench run.
+
+On a stop, the active list is emptied, a path-band end is broadcast if the
+current path-band has broadcast edges, and the tile-end command follows.
+Edges already broadcast are resolved as usual and are invisible. A lane flag
+of another tile number is ignored.
+
+3.6 Output order
+----------------
+
+Rows from different lanes leave in a free order within a tile. Rows of the
+same tile row leave in increasing path order. The two halves of a row leave
+in consecutive beats, half 0 first. The status beat is the last beat of the
+tile, and every beat of the next tile follows it.
+
+4 Throughput and latency
+========================
+
+The broadcast sends one edge a cycle while every lane has a free input FIFO
+entry. A crossing of width up to ``PIXELS_PER_CROSSING`` takes one lane
+cycle, so the eight lanes compute eight row crossings a cycle.
+
+The crossing rate is measured on tiles whose edges span whole bands, whose
+crossings write at most four pixels, and whose paths have at least 16 active
+edges in every band. For paths with fewer edges the output bounds the rate,
+since a path-band yields up to 16 beats and the collector takes one beat a
+cycle.
+
+The output stage sends one beat a cycle while the blender is ready, so a
+tile whose rows are all visible leaves at 16 pixels a cycle.
+
+5 Ports and interfaces
+======================
+
+The ports of both levels, the credit protocols and the reset sequence are
+given in the interface document.
+
+6 Reset
+=======
+
+``rst_n`` is active low and may change at any time. It passes a two-flop
+synchronizer (``vr_reset_sync``). The synchronized reset is applied first
+to the port handshake registers, so ``s_axis_tready`` and ``m_axis_tvalid``
+are low from the next clock edge, and one cycle later to the rest of the
+top. Each lane receives its own registered copy of the logic reset, and
+registers it again at its boundary. Every register is reset synchronously,
+and every clock-gate enable is forced open while reset is asserted.
+
+In ``test_mode`` the synchronizer is bypassed, so scan capture controls the
+reset directly.
+
+The minimum reset length is 8 cycles of ``clk`` with ``rst_n`` low. Two
+cycles pass the synchronizer, one reaches the port registers and one more
+the top logic, and the lanes see reset two cycles after the top. The top
+logic must stay in reset for at least three cycles after the lanes' reset
+begins, so that credits already on their way from a lane before its reset
+are discarded by the top's reset. Release follows the same order. The top
+logic leaves reset first, the lanes two cycles later, and the two stream
+ports open two cycles after the top logic, once the lanes have left reset.
+
+A reset discards every loaded and partly resolved tile. No transfer is
+accepted on either stream while the logic behind it is in reset.
