@@ -92,7 +92,7 @@ Bits       Field         Meaning
 [7:0]      order         Front-to-back position, 0 is the front
 [8]        fill          Fill rule, 0 nonzero, 1 even-odd
 [9]        opaque        1: the path hides what lies behind it
-[19:10]    edge_count    Number of edges that follow, 0 to 512
+[19:10]    edge_count    Number of edges that follow, 0 to 1023
 =========  ============  =================================================
 
 An edge pair beat holds edge k in bits [63:0] and edge k + 1 in bits
@@ -114,7 +114,7 @@ Bits       Field         Meaning
 The slope covers [-64, 64). The binner splits or clamps edges that are
 flatter. An edge adds its winding to every point to its right, so a path
 drawn clockwise in screen coordinates (y down) with winding 0 on its
-downward edges and 1 on its upward edges covers its interior with +1.
+upward edges and 1 on its downward edges covers its interior with +1.
 
 2.3 Output stream beats
 -----------------------
@@ -176,8 +176,9 @@ Flag   Case                      Outcome
 4      Edge count mismatch       Edge beat with no open path (dropped), or a
                                  path record or tlast before the count was
                                  reached (path keeps the edges received)
-5      Active edge overflow      Edges past 24 in one band dropped for the
-                                 rest of that path
+5      Active edge overflow      An edge added while 24 are active is
+                                 dropped for good; a later edge is added
+                                 when a slot is free
 6      Missing configuration     First beat of the tile is not a
                                  configuration record; tile_tag is 0 and the
                                  beat is processed as its own kind
@@ -228,7 +229,8 @@ T = 2048 b it does the following.
 3. If at least one edge was broadcast in the band, it broadcasts one
    path-band end command with the path's order, fill rule and opaque flag.
 
-After band 3 the active list is empty, since no edge reaches below y = 8192.
+The active list is emptied at the end of every path, which matters only
+for an edge whose ye lies past 8192.
 Edges are sorted by ys, so an edge with a start band below b is read in band
 b only when the binner broke the sort order. Its part above band b is then
 lost.
@@ -353,7 +355,10 @@ assertion checks the bound in every bench run.
 On a stop, the active list is emptied, a path-band end is broadcast if the
 current path-band has broadcast edges, and the tile-end command follows.
 Edges already broadcast are resolved as usual and are invisible. A lane flag
-of another tile number is ignored.
+of another tile number is ignored. Because the stop depends on timing, flag 5
+of a tile that is fully covered is set only if the overflow occurs before the
+stop, and ``edge_broadcasts`` of such a tile counts only the edges broadcast
+before it.
 
 3.6 Output order
 ----------------

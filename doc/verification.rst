@@ -49,3 +49,7 @@ bench compares each tile's beats as a set, and checks the ordering rules of
 section 3.6 of the specification separately. In a status beat the bench
 compares bits [79:0] exactly, except bits [79:64] of a tile with flag 8 set,
 and does not compare bits [111:80], which are timing-dependent.
+
+The generator leaves out any tile in which an active edge overflow would
+occur after the tile is fully covered, since flag 5 of such a tile depends on
+when the stop arrives.

@@ -1,0 +1,182 @@
+=====================================
+itapua-vr design review
+=====================================
+
+1 Scope
+=======
+
+The architecture plan was reviewed against the requirements before any
+design work, by reading and working concrete cases through it. Each finding
+below has a failing case, a severity, the fix taken into the specification
+and the test or run that covers it. Bench runs are named by their
+``+test`` argument. Findings R1 to R13 come from the first review of the
+plan. R14 to R17 come from a second reading of the plan. D1 onward are the
+designers' own, from the cases that the reviews did not reach.
+
+2 Findings of the plan reviews
+==============================
+
+The findings of both reviews are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A fully covered tile stops the next tile, since the AND of ``full``
+       stays high until the lanes clear, and a stop that never counts as
+       the last edge read hangs the swap.
+     - serious
+     - Tile number on every command and on ``full``, obeyed only when it
+       matches; a stop ends the tile's fetch.
+     - ``fullstop``; assertion on the eight-cycle stop in every run
+   * - R2
+     - A 64-bit lane output gives 8 pixels a cycle, not 16.
+     - serious
+     - ``out_data`` is 128 bits, one beat a cycle from any lane.
+     - ``workload`` (pixels_per_cycle)
+   * - R3
+     - The banks swap while the last path in front-to-back order still
+       reads edges for later bands, and the loader overwrites them.
+     - serious
+     - Swap only after the tile's last edge read has returned, or after a
+       full-coverage stop.
+     - ``banks``
+   * - R4
+     - A crossing 3.5 pixels wide from x = 10.75 to 14.25 writes five
+       pixels, so four pixels a cycle does not give one cycle per crossing.
+     - serious
+     - Width is the number of columns written; up to
+       ``PIXELS_PER_CROSSING`` columns and the carry in one cycle.
+     - ``basic`` (case widths); ``workload`` (crossings_per_cycle)
+   * - R5
+     - The output buffer has no room for beat tags.
+     - moderate
+     - Tag FIFO in flops beside the SRAMs; ``m_axis_tuser`` is 16 bits.
+     - Every run compares every tag
+   * - R6
+     - An empty tile has no row to carry ``tlast``, and a status beat sent
+       on a top event can overtake rows still in the lanes.
+     - moderate
+     - End tokens from every lane; the status beat waits for all eight.
+     - ``banks`` (case empty), ``order``
+   * - R7
+     - With the blender stalled, clock gates are closed when reset arrives,
+       so valid bits and pointers keep stale state and credits double.
+     - moderate
+     - Reset is ORed into every clock-gate enable.
+     - ``reset_mid``
+   * - R8
+     - An edge ending exactly on a band boundary keeps its slot, so a legal
+       tile overflows the 24 active edges.
+     - moderate
+     - Half-open intervals; an edge ending at y = 8.0 retires after band 0.
+     - ``errors``
+   * - R9
+     - The top's share of the drop cannot hold over the SRAM cluster.
+     - serious
+     - Drop split 1.7% top and 0.3% lane; denser mesh and bumps over the
+       SRAM pairs.
+     - Full sign-off run (not yet run)
+   * - R10
+     - The timing budget assumed 60 ps clock to output instead of about
+       110 ps, so stages start 55 ps short.
+     - moderate
+     - Register-to-register budget of about 700 ps and 25 gate levels.
+     - Placed timing at SS with scan flip-flops
+   * - R11
+     - The lanes' clock insertion delay is missing from the clock plan, so
+       every boundary pair needs hold buffers.
+     - moderate
+     - Lane insertion delay is a lane target; the top taps each lane's
+       ``clk`` earlier by it.
+     - Flat timing across the hierarchy (not yet run)
+   * - R12
+     - Under output back-pressure the crossing rate on two-edge paths
+       collapses to about 1.
+     - moderate
+     - The crossing rate is defined on paths with 16 or more active edges
+       a band; below that the output bounds the rate.
+     - ``workload`` (crossings_per_cycle and cycles_per_tile_two_edge)
+   * - R13
+     - A beat is lost at reset assertion when the binner counts a transfer
+       on the edge that resets the loader.
+     - minor
+     - Superseded by R17: the port registers drop one cycle before the
+       logic is reset.
+     - ``reset_mid``
+   * - R14
+     - Lane 0 finishes tile N and sends a row of tile N+1 while lane 7 still
+       holds rows of tile N, so the row leaves before N's status beat.
+     - serious
+     - After a lane's end token the collector takes nothing more from that
+       lane until the status beat is written.
+     - ``order``
+   * - R15
+     - A tile start clears visibility and accumulators that the previous
+       tile's resolve still uses while the blender stalls.
+     - serious
+     - Tile start passes through the lane in order and sets visibility at
+       the resolve stage; resolve clears a bank as it releases it.
+     - ``order``, ``stalls``
+   * - R16
+     - With a one-bit bank tag, ``full`` from tile N stops tile N+2 when
+       tile N+1 is empty and lanes are still busy with tile N.
+     - serious
+     - A 3-bit tile number on the broadcast and on ``full_tile``, and at
+       most four tiles between start and status beat.
+     - ``fullstop``
+   * - R17
+     - ``s_axis_tready`` and ``m_axis_tvalid`` gated by an asynchronous
+       reset change inside the neighbours' setup window.
+     - serious
+     - Reset assertion is synchronized too; the handshake registers drop
+       one cycle before the logic is reset.
+     - ``reset_mid``, ``reset_min``; port timing of every mode
+
+3 Designers' findings
+=====================
+
+The cases that the reviews left open were worked through by the designers.
+The following table lists those that changed the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A lane pops a FIFO entry just before its reset and its credit
+       reaches the top after the top left reset, so the top holds 17
+       credits and overflows the FIFO.
+     - serious
+     - The top logic stays in reset for three cycles after the lanes'
+       reset begins; minimum reset length 8 cycles.
+     - ``reset_min``
+   * - D2
+     - Two path-bands of the same row follow closely, and the second reads
+       visibility before the first has written it.
+     - serious
+     - Resolve interlocks on the row's visibility write.
+     - ``basic``, ``random``
+   * - D3
+     - Accumulator entries could overflow with many crossings in one row.
+     - moderate
+     - 22-bit entries, bounded by 24 crossings of at most 65,536 each.
+     - By the bound in specification section 3.3
+   * - D4
+     - The status beat's performance counters depend on stream timing, so
+       no model can predict them.
+     - minor
+     - Counters are not compared; edge_broadcasts is compared where no
+       stop occurred.
+     - All runs

@@ -1,0 +1,57 @@
+# -----------------------------------------------------------------------------
+# itapua_vr.toml
+# Sign-off configuration of the top level
+# -----------------------------------------------------------------------------
+
+include = "signoff/itapua_vr.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/itapua_vr/synth/itapua_vr.v"
+odb   = "build/itapua_vr/final/itapua_vr.odb"
+gds   = "build/itapua_vr/final/itapua_vr.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/itapua_vr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/itapua_vr.sdc"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# =============================================================================
+# Scan and reset
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in the placed netlist"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "reset input from outside, two-flop synchronizer"

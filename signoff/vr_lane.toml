@@ -1,0 +1,50 @@
+# -----------------------------------------------------------------------------
+# vr_lane.toml
+# Sign-off configuration of the lane partition
+# -----------------------------------------------------------------------------
+
+include = "signoff/vr_lane.limits.toml"
+design  = "designs/vr_lane.json"
+
+[files]
+synth = "build/vr_lane/synth/vr_lane.v"
+odb   = "build/vr_lane/final/vr_lane.odb"
+gds   = "build/vr_lane/final/vr_lane.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/vr_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/vr_lane.sdc"]
+
+# =============================================================================
+# Macros of the surrounding top, for the bench
+# =============================================================================
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in the placed netlist"
