@@ -1,0 +1,28 @@
+// -----------------------------------------------------------------------------
+// vr_sram_128x64.v
+// Wrapper of one 128x64 output buffer macro
+// -----------------------------------------------------------------------------
+
+module vr_sram_128x64 (
+  input  wire        clk,
+  input  wire        read_enable,
+  input  wire [6:0]  read_address,
+  output wire [63:0] read_data,
+  input  wire        write_enable,
+  input  wire [6:0]  write_address,
+  input  wire [63:0] write_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable),
+    .wen_in    (write_enable),
+    .raddr_in  (read_address),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (read_data)
+  );
+
+endmodule
