@@ -413,5 +413,11 @@ are discarded by the top's reset. Release follows the same order. The top
 logic leaves reset first, the lanes two cycles later, and the two stream
 ports open two cycles after the top logic, once the lanes have left reset.
 
+After ``rst_n`` rises, ``s_axis_tready`` and ``m_axis_tvalid`` stay low
+through the next four rising edges of ``clk`` and can rise at the fifth, for
+a reset of any length. A pulse shorter than the minimum length is not
+guaranteed to clear the block, but the ports stay closed for as long as any
+part of the top logic is in reset.
+
 A reset discards every loaded and partly resolved tile. No transfer is
 accepted on either stream while the logic behind it is in reset.

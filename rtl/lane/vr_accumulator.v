@@ -15,9 +15,7 @@ module vr_accumulator #(
   input  wire [4:0]                            add_column,
   input  wire [(PIXELS_PER_CROSSING+1)*18-1:0] add_values,
 
-  input  wire                                  read_bank,
-  input  wire [1:0]                            read_group,
-  input  wire                                  read_clear,
+  input  wire [7:0]                            read_select,
   output wire [8*22-1:0]                       read_data
 );
 
@@ -107,7 +105,7 @@ module vr_accumulator #(
         localparam FIRST = 8 * g;
         localparam COUNT = (g == 3) ? 9 : 8;
 
-        wire               clear = (read_clear && read_bank == b && read_group == g) || reset;
+        wire               clear = read_select[4*b+g] || reset;
         wire [COUNT-1:0]   adding = target[FIRST +: COUNT];
         wire               gated_clk;
         reg [COUNT*22-1:0] data;
@@ -138,8 +136,20 @@ module vr_accumulator #(
   // Resolve read
   // =============================================================================
 
-  wire [32*22-1:0] read_bank_entries = read_bank ? bank_entries[ENTRIES*22 +: 32*22] : bank_entries[0 +: 32*22];
+  // One-hot select over the eight groups of both banks
+  wire [9*176-1:0] read_merged;
 
-  assign read_data = read_bank_entries[read_group*176 +: 176];
+  assign read_merged[175:0] = 176'd0;
+
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : g_read
+      localparam BASE = ((g / 4) * ENTRIES + (g % 4) * 8) * 22;
+
+      assign read_merged[(g+1)*176 +: 176] = read_merged[g*176 +: 176] |
+                                             (read_select[g] ? bank_entries[BASE +: 176] : 176'd0);
+    end
+  endgenerate
+
+  assign read_data = read_merged[8*176 +: 176];
 
 endmodule

@@ -233,9 +233,7 @@ module vr_lane #(
   // Accumulator banks
   // =============================================================================
 
-  wire             read_bank;
-  wire [1:0]       read_group;
-  wire             read_clear;
+  wire [7:0]       read_select;
   wire [8*22-1:0]  read_data;
 
   vr_accumulator #(
@@ -248,9 +246,7 @@ module vr_lane #(
     .add_bank     (add_bank),
     .add_column   (add_column),
     .add_values   (add_values),
-    .read_bank    (read_bank),
-    .read_group   (read_group),
-    .read_clear   (read_clear),
+    .read_select  (read_select),
     .read_data    (read_data)
   );
 
@@ -260,8 +256,7 @@ module vr_lane #(
 
   wire         visibility_set;
   wire [2:0]   visibility_tile;
-  wire [1:0]   visibility_read_band;
-  wire [1:0]   visibility_read_group;
+  wire [15:0]  visibility_read_select;
   wire [63:0]  visibility_read_data;
   wire         visibility_write;
   wire [1:0]   visibility_write_band;
@@ -293,14 +288,11 @@ module vr_lane #(
     .queue_pop              (queue_pop),
     .bank_release           (bank_release),
     .bank_release_index     (bank_release_index),
-    .read_bank              (read_bank),
-    .read_group             (read_group),
-    .read_clear             (read_clear),
+    .read_select            (read_select),
     .read_data              (read_data),
     .visibility_set         (visibility_set),
     .visibility_tile        (visibility_tile),
-    .visibility_read_band   (visibility_read_band),
-    .visibility_read_group  (visibility_read_group),
+    .visibility_read_select (visibility_read_select),
     .visibility_read_data   (visibility_read_data),
     .visibility_write       (visibility_write),
     .visibility_write_band  (visibility_write_band),
@@ -326,8 +318,7 @@ module vr_lane #(
     .scan_en      (scan_en),
     .set_all      (visibility_set),
     .set_tile     (visibility_tile),
-    .read_band    (visibility_read_band),
-    .read_group   (visibility_read_group),
+    .read_select  (visibility_read_select),
     .read_data    (visibility_read_data),
     .write_enable (visibility_write),
     .write_band   (visibility_write_band),

@@ -92,7 +92,7 @@ module vr_out_buffer (
   wire [255:0] head_data   = slot_data[read_ptr*256 +: 256];
 
   // Both halves of a row go out in consecutive cycles, so a row waits for
-  // two credits; an end token needs one
+  // two credits. An end token needs one.
   wire send_first  = !second_half && head_ready && !head_token && credits == 2'd2;
   wire send_second = second_half;
   wire send_token  = !second_half && head_ready && head_token && credits != 2'd0;

@@ -17,15 +17,12 @@ module vr_resolve #(
 
   output wire            bank_release,
   output wire            bank_release_index,
-  output wire            read_bank,
-  output wire [1:0]      read_group,
-  output wire            read_clear,
+  output wire [7:0]      read_select,
   input  wire [8*22-1:0] read_data,
 
   output wire            visibility_set,
   output wire [2:0]      visibility_tile,
-  output wire [1:0]      visibility_read_band,
-  output wire [1:0]      visibility_read_group,
+  output wire [15:0]     visibility_read_select,
   input  wire [63:0]     visibility_read_data,
   output wire            visibility_write,
   output wire [1:0]      visibility_write_band,
@@ -102,6 +99,7 @@ module vr_resolve #(
 
   reg        issue_active;
   reg [1:0]  issue_group;
+  reg [7:0]  issue_select;
   reg        issue_bank;
   reg [1:0]  issue_band;
   reg [7:0]  issue_order;
@@ -122,43 +120,57 @@ module vr_resolve #(
   reg [14:0] r6_tag;
   reg        r7_valid;
   reg [14:0] r7_tag;
+  reg        r8_valid;
+  reg [14:0] r8_tag;
 
-  // Visibility is read in R5 and written at the end of R6, so a path-band
+  // Visibility is read in R6 and written at the end of R7, so a path-band
   // must not start while an opaque path-band of the same row is still ahead
-  // of that write. Path-bands of one row are serialized here.
-  wire [6:1] stage_valid = {r6_valid, r5_valid, r4_valid, r3_valid, r2_valid, r1_valid};
-  wire [6:1] stage_write;
-  wire [6:1] stage_row;
+  // of that write. Path-bands of one row are serialized here. Each stage
+  // carries its pending row write as a one-hot so the check stays shallow.
+  reg  [3:0] r1_writes;
+  reg  [3:0] r2_writes;
+  reg  [3:0] r3_writes;
+  reg  [3:0] r4_writes;
+  reg  [3:0] r5_writes;
+  reg  [3:0] r6_writes;
+  reg  [3:0] r7_writes;
 
-  assign stage_write[1] = r1_valid && !r1_tag[TAG_TOKEN] && r1_tag[TAG_OPAQUE];
-  assign stage_write[2] = r2_valid && !r2_tag[TAG_TOKEN] && r2_tag[TAG_OPAQUE];
-  assign stage_write[3] = r3_valid && !r3_tag[TAG_TOKEN] && r3_tag[TAG_OPAQUE];
-  assign stage_write[4] = r4_valid && !r4_tag[TAG_TOKEN] && r4_tag[TAG_OPAQUE];
-  assign stage_write[5] = r5_valid && !r5_tag[TAG_TOKEN] && r5_tag[TAG_OPAQUE];
-  assign stage_write[6] = r6_valid && !r6_tag[TAG_TOKEN] && r6_tag[TAG_OPAQUE];
+  wire [3:0] issue_writes  = (issue_active && issue_opaque) ? (4'd1 << issue_band) : 4'd0;
+  wire [3:0] pending_rows  = issue_writes | r1_writes | r2_writes | r3_writes | r4_writes | r5_writes | r6_writes | r7_writes;
+  wire [7:1] stage_valid   = {r7_valid, r6_valid, r5_valid, r4_valid, r3_valid, r2_valid, r1_valid};
 
-  assign stage_row[1]   = r1_tag[TAG_BAND +: 2] == head_band;
-  assign stage_row[2]   = r2_tag[TAG_BAND +: 2] == head_band;
-  assign stage_row[3]   = r3_tag[TAG_BAND +: 2] == head_band;
-  assign stage_row[4]   = r4_tag[TAG_BAND +: 2] == head_band;
-  assign stage_row[5]   = r5_tag[TAG_BAND +: 2] == head_band;
-  assign stage_row[6]   = r6_tag[TAG_BAND +: 2] == head_band;
+  always @(posedge clk) begin
+    if (reset) begin
+      r1_writes <= 4'd0;
+      r2_writes <= 4'd0;
+      r3_writes <= 4'd0;
+      r4_writes <= 4'd0;
+      r5_writes <= 4'd0;
+      r6_writes <= 4'd0;
+      r7_writes <= 4'd0;
+    end else begin
+      r1_writes <= issue_writes;
+      r2_writes <= r1_writes;
+      r3_writes <= r2_writes;
+      r4_writes <= r3_writes;
+      r5_writes <= r4_writes;
+      r6_writes <= r5_writes;
+      r7_writes <= r6_writes;
+    end
+  end
 
   wire issue_last    = issue_active && issue_group == 2'd3;
   wire issue_idle    = !issue_active || issue_last;
-  wire row_pending   = ((stage_write & stage_row) != 6'd0) ||
-                       (issue_active && issue_opaque && issue_band == head_band);
+  wire row_pending   = pending_rows[head_band];
 
   wire start_row     = head_ready && head_kind == KIND_BAND_END && issue_idle && out_space && !row_pending;
-  wire start_tile    = head_ready && head_kind == KIND_TILE_START && !issue_active && stage_valid == 6'd0;
+  wire start_tile    = head_ready && head_kind == KIND_TILE_START && !issue_active && stage_valid == 7'd0;
   wire start_end     = head_ready && head_kind == KIND_TILE_END && !issue_active && out_space;
 
   assign queue_pop          = start_row || start_tile || start_end;
   assign out_reserve        = start_row || start_end;
 
-  assign read_bank          = issue_bank;
-  assign read_group         = issue_group;
-  assign read_clear         = issue_active;
+  assign read_select        = issue_select;
   assign bank_release       = issue_last;
   assign bank_release_index = issue_bank;
 
@@ -167,16 +179,21 @@ module vr_resolve #(
   assign visibility_set     = start_tile;
   assign visibility_tile    = head_payload[14:12];
 
+  // The bank group being read is also kept one-hot, for the read select and
+  // the group clears
   always @(posedge clk) begin
     if (reset) begin
       issue_active <= 1'b0;
       issue_group  <= 2'd0;
+      issue_select <= 8'd0;
     end else if (start_row) begin
       issue_active <= 1'b1;
       issue_group  <= 2'd0;
+      issue_select <= head_bank ? 8'b0001_0000 : 8'b0000_0001;
     end else if (issue_active) begin
       issue_active <= !issue_last;
       issue_group  <= issue_group + 2'd1;
+      issue_select <= issue_last ? 8'd0 : {issue_select[6:0], 1'b0};
     end
   end
 
@@ -191,7 +208,7 @@ module vr_resolve #(
   end
 
   // =============================================================================
-  // R1: prefix within each half group
+  // R1: prefix within each pair
   // =============================================================================
 
   reg [8*22-1:0] r1_values;
@@ -209,31 +226,24 @@ module vr_resolve #(
     r1_values <= read_data;
   end
 
-  wire [8*22-1:0] r1_prefix;
+  wire [8*22-1:0] r1_pairs;
 
-  genvar h;
+  genvar i;
   generate
-    for (h = 0; h < 2; h = h + 1) begin : g_half
-      wire [21:0] a0  = r1_values[(4*h+0)*22 +: 22];
-      wire [21:0] a1  = r1_values[(4*h+1)*22 +: 22];
-      wire [21:0] a2  = r1_values[(4*h+2)*22 +: 22];
-      wire [21:0] a3  = r1_values[(4*h+3)*22 +: 22];
-      wire [21:0] s01 = a0 + a1;
-      wire [21:0] s23 = a2 + a3;
+    for (i = 0; i < 4; i = i + 1) begin : g_pair
+      wire [21:0] first  = r1_values[(2*i)*22 +: 22];
+      wire [21:0] second = r1_values[(2*i+1)*22 +: 22];
 
-      assign r1_prefix[(4*h+0)*22 +: 22] = a0;
-      assign r1_prefix[(4*h+1)*22 +: 22] = s01;
-      assign r1_prefix[(4*h+2)*22 +: 22] = s01 + a2;
-      assign r1_prefix[(4*h+3)*22 +: 22] = s01 + s23;
+      assign r1_pairs[(2*i)*22 +: 22]   = first;
+      assign r1_pairs[(2*i+1)*22 +: 22] = first + second;
     end
   endgenerate
 
   // =============================================================================
-  // R2: running cover sum
+  // R2: prefix within each half group
   // =============================================================================
 
-  reg [8*22-1:0] r2_prefix;
-  reg [21:0]     running;
+  reg [8*22-1:0] r2_pairs;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -244,38 +254,28 @@ module vr_resolve #(
   end
 
   always @(posedge clk) begin
-    r2_tag    <= r1_tag;
-    r2_prefix <= r1_prefix;
+    r2_tag   <= r1_tag;
+    r2_pairs <= r1_pairs;
   end
 
-  wire        r2_row        = r2_valid && !r2_tag[TAG_TOKEN];
-  wire [21:0] running_base  = (r2_tag[TAG_GROUP +: 2] == 2'd0) ? 22'd0 : running;
-  wire [21:0] lower_total   = r2_prefix[3*22 +: 22];
-  wire [21:0] upper_total   = r2_prefix[7*22 +: 22];
+  wire [8*22-1:0] r2_prefix;
 
-  wire [8*22-1:0] r2_sums;
-
-  genvar i;
   generate
-    for (i = 0; i < 4; i = i + 1) begin : g_sum
-      assign r2_sums[i*22 +: 22]     = running_base + r2_prefix[i*22 +: 22];
-      assign r2_sums[(i+4)*22 +: 22] = running_base + lower_total + r2_prefix[(i+4)*22 +: 22];
+    for (i = 0; i < 2; i = i + 1) begin : g_half
+      wire [21:0] low_total = r2_pairs[(4*i+1)*22 +: 22];
+
+      assign r2_prefix[(4*i)*22 +: 44]   = r2_pairs[(4*i)*22 +: 44];
+      assign r2_prefix[(4*i+2)*22 +: 22] = low_total + r2_pairs[(4*i+2)*22 +: 22];
+      assign r2_prefix[(4*i+3)*22 +: 22] = low_total + r2_pairs[(4*i+3)*22 +: 22];
     end
   endgenerate
 
-  always @(posedge clk) begin
-    if (reset) begin
-      running <= 22'd0;
-    end else if (r2_row) begin
-      running <= running_base + lower_total + upper_total;
-    end
-  end
-
   // =============================================================================
-  // R3: fill rule
+  // R3: running cover sum
   // =============================================================================
 
-  reg [8*22-1:0] r3_sums;
+  reg [8*22-1:0] r3_prefix;
+  reg [21:0]     running;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -286,37 +286,37 @@ module vr_resolve #(
   end
 
   always @(posedge clk) begin
-    r3_tag  <= r2_tag;
-    r3_sums <= r2_sums;
+    r3_tag    <= r2_tag;
+    r3_prefix <= r2_prefix;
   end
 
-  // |A| mod 131072 folded to [0, 65536] equals the fold of A mod 131072, so
-  // the even-odd rule needs no absolute value
-  wire [8*17-1:0] r3_areas;
+  wire        r3_row        = r3_valid && !r3_tag[TAG_TOKEN];
+  wire [21:0] running_base  = (r3_tag[TAG_GROUP +: 2] == 2'd0) ? 22'd0 : running;
+  wire [21:0] lower_total   = r3_prefix[3*22 +: 22];
+  wire [21:0] upper_total   = r3_prefix[7*22 +: 22];
+
+  wire [8*22-1:0] r3_sums;
 
   generate
-    for (i = 0; i < 8; i = i + 1) begin : g_rule
-      wire [21:0] sum        = r3_sums[i*22 +: 22];
-      wire [16:0] low        = sum[16:0];
-      wire [16:0] negated    = 17'd0 - low;
-      wire        past_half  = low[16] && (low[15:0] != 16'd0);
-      wire        above      = !sum[21] && (sum[20:16] != 5'd0);
-      wire        below      = sum[21] && !((sum[20:16] == 5'b11111) && (sum[15:0] != 16'd0));
-      wire [16:0] even_odd   = past_half ? negated : low;
-      wire [16:0] magnitude  = sum[21] ? negated : low;
-      wire [16:0] nonzero    = (above || below) ? 17'd65536 : magnitude;
-
-      assign r3_areas[i*17 +: 17] = r3_tag[TAG_FILL] ? even_odd : nonzero;
+    for (i = 0; i < 4; i = i + 1) begin : g_sum
+      assign r3_sums[i*22 +: 22]     = running_base + r3_prefix[i*22 +: 22];
+      assign r3_sums[(i+4)*22 +: 22] = running_base + lower_total + r3_prefix[(i+4)*22 +: 22];
     end
   endgenerate
 
+  always @(posedge clk) begin
+    if (reset) begin
+      running <= 22'd0;
+    end else if (r3_row) begin
+      running <= running_base + lower_total + upper_total;
+    end
+  end
+
   // =============================================================================
-  // R4: 8-bit coverage
+  // R4: fill rule
   // =============================================================================
 
-  // An area of at most 65536 rounds to at most 255, so no saturation is built
-
-  reg [8*17-1:0] r4_areas;
+  reg [8*22-1:0] r4_sums;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -327,27 +327,37 @@ module vr_resolve #(
   end
 
   always @(posedge clk) begin
-    r4_tag   <= r3_tag;
-    r4_areas <= r3_areas;
+    r4_tag  <= r3_tag;
+    r4_sums <= r3_sums;
   end
 
-  wire [63:0] r4_cover;
+  // |A| mod 131072 folded to [0, 65536] equals the fold of A mod 131072, so
+  // the even-odd rule needs no absolute value
+  wire [8*17-1:0] r4_areas;
 
   generate
-    for (i = 0; i < 8; i = i + 1) begin : g_cover
-      wire [16:0] area    = r4_areas[i*17 +: 17];
-      wire [24:0] rounded = {area, 8'd0} - {8'd0, area} + 25'd32768;
-      wire        unused  = ^{rounded[24], rounded[15:0]};
+    for (i = 0; i < 8; i = i + 1) begin : g_rule
+      wire [21:0] sum        = r4_sums[i*22 +: 22];
+      wire [16:0] low        = sum[16:0];
+      wire [16:0] negated    = 17'd0 - low;
+      wire        past_half  = low[16] && (low[15:0] != 16'd0);
+      wire        above      = !sum[21] && (sum[20:16] != 5'd0);
+      wire        below      = sum[21] && !((sum[20:16] == 5'b11111) && (sum[15:0] != 16'd0));
+      wire [16:0] even_odd   = past_half ? negated : low;
+      wire [16:0] magnitude  = sum[21] ? negated : low;
+      wire [16:0] nonzero    = (above || below) ? 17'd65536 : magnitude;
 
-      assign r4_cover[i*8 +: 8] = rounded[23:16];
+      assign r4_areas[i*17 +: 17] = r4_tag[TAG_FILL] ? even_odd : nonzero;
     end
   endgenerate
 
   // =============================================================================
-  // R5: visibility read
+  // R5: 8-bit coverage
   // =============================================================================
 
-  reg [63:0] r5_cover;
+  // An area of at most 65536 rounds to at most 255, so no saturation is built
+
+  reg [8*17-1:0] r5_areas;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -359,18 +369,27 @@ module vr_resolve #(
 
   always @(posedge clk) begin
     r5_tag   <= r4_tag;
-    r5_cover <= r4_cover;
+    r5_areas <= r4_areas;
   end
 
-  assign visibility_read_band  = r5_tag[TAG_BAND +: 2];
-  assign visibility_read_group = r5_tag[TAG_GROUP +: 2];
+  wire [63:0] r5_cover;
+
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_cover
+      wire [16:0] area    = r5_areas[i*17 +: 17];
+      wire [24:0] rounded = {area, 8'd0} - {8'd0, area} + 25'd32768;
+      wire        unused  = ^{rounded[24], rounded[15:0]};
+
+      assign r5_cover[i*8 +: 8] = rounded[23:16];
+    end
+  endgenerate
 
   // =============================================================================
-  // R6: clip and visibility write
+  // R6: visibility read
   // =============================================================================
 
   reg [63:0] r6_cover;
-  reg [63:0] r6_visible;
+  reg [15:0] r6_select;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -381,37 +400,19 @@ module vr_resolve #(
   end
 
   always @(posedge clk) begin
-    r6_tag     <= r5_tag;
-    r6_cover   <= r5_cover;
-    r6_visible <= visibility_read_data;
+    r6_tag    <= r5_tag;
+    r6_cover  <= r5_cover;
+    r6_select <= 16'd1 << {r5_tag[TAG_BAND +: 2], r5_tag[TAG_GROUP +: 2]};
   end
 
-  wire [63:0] r6_out;
-  wire [63:0] r6_remaining;
-
-  generate
-    for (i = 0; i < 8; i = i + 1) begin : g_clip
-      wire [7:0] coverage = r6_cover[i*8 +: 8];
-      wire [7:0] visible  = r6_visible[i*8 +: 8];
-      wire [7:0] out      = (coverage < visible) ? coverage : visible;
-
-      assign r6_out[i*8 +: 8]       = out;
-      assign r6_remaining[i*8 +: 8] = visible - out;
-    end
-  endgenerate
-
-  assign visibility_write       = r6_valid && !r6_tag[TAG_TOKEN] && r6_tag[TAG_OPAQUE];
-  assign visibility_write_band  = r6_tag[TAG_BAND +: 2];
-  assign visibility_write_group = r6_tag[TAG_GROUP +: 2];
-  assign visibility_write_data  = r6_remaining;
+  assign visibility_read_select = r6_select;
 
   // =============================================================================
-  // R7: output buffer write
+  // R7: clip and visibility write
   // =============================================================================
 
-  reg [63:0] r7_out;
-  reg        r7_nonzero;
-  reg        row_nonzero;
+  reg [63:0] r7_cover;
+  reg [63:0] r7_visible;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -423,31 +424,72 @@ module vr_resolve #(
 
   always @(posedge clk) begin
     r7_tag     <= r6_tag;
-    r7_out     <= r6_out;
-    r7_nonzero <= (r6_out != 64'd0);
+    r7_cover   <= r6_cover;
+    r7_visible <= visibility_read_data;
   end
 
-  wire r7_row      = r7_valid && !r7_tag[TAG_TOKEN];
-  wire r7_first    = r7_tag[TAG_GROUP +: 2] == 2'd0;
-  wire r7_last     = r7_tag[TAG_GROUP +: 2] == 2'd3;
-  wire row_visible = (row_nonzero && !r7_first) || r7_nonzero;
+  wire [63:0] r7_out;
+  wire [63:0] r7_remaining;
+
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_clip
+      wire [7:0] coverage = r7_cover[i*8 +: 8];
+      wire [7:0] visible  = r7_visible[i*8 +: 8];
+      wire [7:0] out      = (coverage < visible) ? coverage : visible;
+
+      assign r7_out[i*8 +: 8]       = out;
+      assign r7_remaining[i*8 +: 8] = visible - out;
+    end
+  endgenerate
+
+  assign visibility_write       = r7_valid && !r7_tag[TAG_TOKEN] && r7_tag[TAG_OPAQUE];
+  assign visibility_write_band  = r7_tag[TAG_BAND +: 2];
+  assign visibility_write_group = r7_tag[TAG_GROUP +: 2];
+  assign visibility_write_data  = r7_remaining;
+
+  // =============================================================================
+  // R8: output buffer write
+  // =============================================================================
+
+  reg [63:0] r8_out;
+  reg        r8_nonzero;
+  reg        row_nonzero;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      r8_valid <= 1'b0;
+    end else begin
+      r8_valid <= r7_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    r8_tag     <= r7_tag;
+    r8_out     <= r7_out;
+    r8_nonzero <= (r7_out != 64'd0);
+  end
+
+  wire r8_row      = r8_valid && !r8_tag[TAG_TOKEN];
+  wire r8_first    = r8_tag[TAG_GROUP +: 2] == 2'd0;
+  wire r8_last     = r8_tag[TAG_GROUP +: 2] == 2'd3;
+  wire row_visible = (row_nonzero && !r8_first) || r8_nonzero;
 
   always @(posedge clk) begin
     if (reset) begin
       row_nonzero <= 1'b0;
-    end else if (r7_row) begin
+    end else if (r8_row) begin
       row_nonzero <= row_visible;
     end
   end
 
-  assign out_write  = r7_row;
-  assign out_group  = r7_tag[TAG_GROUP +: 2];
-  assign out_pixels = r7_out;
-  assign out_commit = r7_valid && (r7_tag[TAG_TOKEN] || (r7_last && row_visible));
-  assign out_drop   = r7_row && r7_last && !row_visible;
-  assign out_token  = r7_tag[TAG_TOKEN];
+  assign out_write  = r8_row;
+  assign out_group  = r8_tag[TAG_GROUP +: 2];
+  assign out_pixels = r8_out;
+  assign out_commit = r8_valid && (r8_tag[TAG_TOKEN] || (r8_last && row_visible));
+  assign out_drop   = r8_row && r8_last && !row_visible;
+  assign out_token  = r8_tag[TAG_TOKEN];
   assign out_flag   = hidden;
-  assign out_order  = r7_tag[TAG_ORDER +: 8];
-  assign out_band   = r7_tag[TAG_BAND +: 2];
+  assign out_order  = r8_tag[TAG_ORDER +: 8];
+  assign out_band   = r8_tag[TAG_BAND +: 2];
 
 endmodule

@@ -42,7 +42,7 @@ module vr_segment #(
   output reg                                 command_valid,
   output reg  [1:0]                          command_kind,
   output reg  [14:0]                         command_payload,
-  output reg                                 command_bank
+  output wire                                command_bank
 );
 
   localparam        P             = PIXELS_PER_CROSSING;
@@ -58,7 +58,7 @@ module vr_segment #(
   // =============================================================================
 
   reg        seq_valid;
-  reg        seq_command;
+  reg        seq_is_command;
   reg [1:0]  seq_kind;
   reg [14:0] seq_payload;
   reg [4:0]  seq_column;
@@ -80,17 +80,17 @@ module vr_segment #(
   reg [1:0]  bank_busy;
   reg [2:0]  queue_reserved;
 
-  wire seq_edge    = seq_valid && !seq_command;
-  wire seq_cmd     = seq_valid && seq_command;
+  wire seq_edge    = seq_valid && !seq_is_command;
+  wire seq_command = seq_valid && seq_is_command;
 
   // A path-band end hands the front bank over, so the other bank must be free
   wire queue_room  = (queue_reserved != QUEUE_DEPTH);
   wire bank_free   = !bank_busy[!front_bank];
   wire command_ok  = queue_room && (seq_kind != KIND_BAND_END || bank_free);
 
-  wire hold        = (seq_edge && seq_more) || (seq_cmd && !command_ok);
-  wire emit_cmd    = seq_cmd && command_ok;
-  wire emit_end    = emit_cmd && seq_kind == KIND_BAND_END;
+  wire hold        = (seq_edge && seq_more) || (seq_command && !command_ok);
+  wire emit_command = seq_command && command_ok;
+  wire emit_end    = emit_command && seq_kind == KIND_BAND_END;
 
   assign advance   = !hold;
 
@@ -114,7 +114,7 @@ module vr_segment #(
 
   always @(posedge clk) begin
     if (!hold) begin
-      seq_command        <= x6_kind != KIND_EDGE;
+      seq_is_command     <= x6_kind != KIND_EDGE;
       seq_kind           <= x6_kind;
       seq_payload        <= x6_payload;
       seq_column         <= x6_cs;
@@ -147,15 +147,13 @@ module vr_segment #(
       queue_reserved <= 3'd0;
     end else begin
       if (emit_end) begin
-        front_bank <= !front_bank;
-      end
-      if (emit_end) begin
+        front_bank            <= !front_bank;
         bank_busy[front_bank] <= 1'b1;
       end
       if (bank_release) begin
         bank_busy[bank_release_index] <= 1'b0;
       end
-      queue_reserved <= queue_reserved + {2'd0, emit_cmd} - {2'd0, queue_pop};
+      queue_reserved <= queue_reserved + {2'd0, emit_command} - {2'd0, queue_pop};
     end
   end
 
@@ -206,7 +204,6 @@ module vr_segment #(
   reg                h1_command_valid;
   reg [1:0]          h1_kind;
   reg [14:0]         h1_payload;
-  reg                h1_command_bank;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -214,7 +211,7 @@ module vr_segment #(
       h1_command_valid <= 1'b0;
     end else begin
       h1_valid         <= seq_edge;
-      h1_command_valid <= emit_cmd;
+      h1_command_valid <= emit_command;
     end
   end
 
@@ -233,7 +230,6 @@ module vr_segment #(
     h1_column         <= seq_column;
     h1_kind           <= seq_kind;
     h1_payload        <= seq_payload;
-    h1_command_bank   <= front_bank;
   end
 
   // =============================================================================
@@ -270,7 +266,6 @@ module vr_segment #(
   reg            h2_command_valid;
   reg [1:0]      h2_kind;
   reg [14:0]     h2_payload;
-  reg            h2_command_bank;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -291,7 +286,6 @@ module vr_segment #(
     h2_column       <= h1_column;
     h2_kind         <= h1_kind;
     h2_payload      <= h1_payload;
-    h2_command_bank <= h1_command_bank;
   end
 
   // =============================================================================
@@ -319,7 +313,6 @@ module vr_segment #(
   reg            m1_command_valid;
   reg [1:0]      m1_kind;
   reg [14:0]     m1_payload;
-  reg            m1_command_bank;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -340,7 +333,6 @@ module vr_segment #(
     m1_column       <= h2_column;
     m1_kind         <= h2_kind;
     m1_payload      <= h2_payload;
-    m1_command_bank <= h2_command_bank;
   end
 
   // =============================================================================
@@ -389,13 +381,14 @@ module vr_segment #(
     end
   end
 
+  assign command_bank = add_bank;
+
   always @(posedge clk) begin
     add_values      <= m1_values;
     add_bank        <= m1_bank;
     add_column      <= m1_column;
     command_kind    <= m1_kind;
     command_payload <= m1_payload;
-    command_bank    <= m1_command_bank;
   end
 
 endmodule

@@ -11,8 +11,7 @@ module vr_visibility (
   input  wire        set_all,
   input  wire [2:0]  set_tile,
 
-  input  wire [1:0]  read_band,
-  input  wire [1:0]  read_group,
+  input  wire [15:0] read_select,
   output wire [63:0] read_data,
 
   input  wire        write_enable,
@@ -57,7 +56,17 @@ module vr_visibility (
     end
   endgenerate
 
-  assign read_data = store[{read_band, read_group}*64 +: 64];
+  wire [17*64-1:0] read_merged;
+
+  assign read_merged[63:0] = 64'd0;
+
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : g_read
+      assign read_merged[(g+1)*64 +: 64] = read_merged[g*64 +: 64] | (read_select[g] ? store[g*64 +: 64] : 64'd0);
+    end
+  endgenerate
+
+  assign read_data = read_merged[16*64 +: 64];
   assign hidden    = live && (store == 1024'd0);
 
   // =============================================================================

@@ -81,7 +81,8 @@ module vr_path_fetch (
   reg [9:0] next_end;
   reg [7:0] record_order;
 
-  // Lowest valid order, found per group of 16 orders and then per group
+  // Lowest valid order, from the lowest order of each group of 16 and the
+  // lowest group that has one
   function [3:0] lowest_index;
     input [15:0] bits;
     integer position;
@@ -101,8 +102,8 @@ module vr_path_fetch (
   genvar group;
   generate
     for (group = 0; group < 16; group = group + 1) begin : g_group
-      assign group_any[group]            = |path_valid[group*16 +: 16];
-      assign group_lowest[group*4 +: 4]  = lowest_index(path_valid[group*16 +: 16]);
+      assign group_any[group]           = |path_valid[group*16 +: 16];
+      assign group_lowest[group*4 +: 4] = lowest_index(path_valid[group*16 +: 16]);
     end
   endgenerate
 
@@ -143,18 +144,21 @@ module vr_path_fetch (
   reg  [2:0]  queue_count;
   wire        queue_clk;
 
+  // Reads still in flight at a flush carry the previous epoch and are dropped
   wire        queue_push = edge_return_valid & (edge_return_tag == epoch) & path_active;
   wire [63:0] head       = queue_edge[queue_read_pointer];
   wire        head_valid = (queue_count != 3'd0);
 
   // Head decode
-  wire [13:0] head_ys      = head[29:16];
-  wire [13:0] head_ye      = head[43:30];
+  wire [13:0] head_ys       = head[29:16];
+  wire [13:0] head_ye       = head[43:30];
   wire [2:0]  head_end_band = head_ye[13:11] - {2'd0, (head_ye[10:0] == 11'd0)};
-  wire        head_in_band = (head_ys[13:11] <= {1'b0, band});
-  wire        head_empty   = (head_ye <= head_ys) | (head_ye <= {1'b0, band, 11'd0});
-  wire [1:0]  head_last    = (head_end_band > 3'd3) ? 2'd3 : head_end_band[1:0];
-  wire        head_take    = in_walk & path_active & head_valid & head_in_band;
+  wire        head_in_band  = (head_ys[13:11] <= {1'b0, band});
+  wire        head_empty    = (head_ye <= head_ys) | (head_ye <= {1'b0, band, 11'd0});
+  wire        head_take     = in_walk & path_active & head_valid & head_in_band;
+
+  // Last band the edge covers, clamped so that band 3 retires every edge
+  wire [1:0]  head_last     = (head_end_band > 3'd3) ? 2'd3 : head_end_band[1:0];
 
   // Band end
   wire reads_finished = (cursor == path_end) & ~head_valid & (edge_reads_pending == 2'd0);
