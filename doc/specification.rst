@@ -413,9 +413,9 @@ are discarded by the top's reset. Release follows the same order. The top
 logic leaves reset first, the lanes two cycles later, and the two stream
 ports open two cycles after the top logic, once the lanes have left reset.
 
-After ``rst_n`` rises, ``s_axis_tready`` and ``m_axis_tvalid`` stay low
-through the next four rising edges of ``clk`` and can rise at the fifth, for
-a reset of any length. A pulse shorter than the minimum length is not
+After ``rst_n`` rises, ``s_axis_tready`` and ``m_axis_tvalid`` are low
+after the second, third and fourth rising edges of ``clk`` and do not rise
+before the fifth, for a reset of any length. A pulse shorter than the minimum length is not
 guaranteed to clear the block, but the ports stay closed for as long as any
 part of the top logic is in reset.
 

@@ -53,3 +53,104 @@ and does not compare bits [111:80], which are timing-dependent.
 The generator leaves out any tile in which an active edge overflow would
 occur after the tile is fully covered, since flag 5 of such a tile depends on
 when the stop arrives.
+
+The info file ``NAME.info`` holds one line per tile with the model's counts,
+for example ``tile 7 crossings 3136 edges 392 pixel_beats 64 set other
+edge_limit 104``. The bench stops on a line that does not parse, or whose
+counts disagree with the expected file. The fields are given in the following
+table.
+
+===============  =============================================================
+Field            Meaning
+===============  =============================================================
+``crossings``    Row crossings of the tile, for the crossing rate
+``edges``        ``edge_broadcasts`` of the model, which has no stop
+``pixel_beats``  Pixel beats of the tile
+``set``          Workload set (``crossings``, ``pixels``, ``twoedge``) or
+                 ``other``
+``edge_limit``   Highest ``edge_broadcasts`` accepted, section 3.1
+===============  =============================================================
+
+3 Checks beyond the beat comparison
+===================================
+
+3.1 Full-coverage stop
+----------------------
+
+A missing stop changes no output beat, so the bench requires the status beat
+of every tile to report at most ``edge_limit`` edges. For a tile without
+flag 8 the limit equals the model's total. For a covered tile the generator
+finds the path-band that hides the last pixel by cutting the tile after each
+path-band in turn and running the cut tile through the model. The limit is
+the number of edges broadcast up to and including that path-band plus a
+margin of 96, but never more than the total.
+
+The margin counts the edges that can still be broadcast, at most one a
+cycle, after the covering path-band end. Its parts are given in the following
+table.
+
+=============================================================  =====
+Part                                                           Edges
+=============================================================  =====
+Lane input FIFO (16 entries), X1 to X6 and S                   23
+Next path-band, crossed into the other accumulator bank        24
+Resolve of the covering row, R0 to the write of group 3        11
+Stop bound, section 3.5 of the specification                   8
+Edge setup pipeline and broadcast register                     13
+Sum                                                            79
+=============================================================  =====
+
+The margin is rounded up to four path-bands of 24 edges. Tiles 7 to 9 of the
+``fullstop`` case follow the covering path with 288 to 384 edges, and the RTL
+broadcasts 48 to 53 edges past the covering path-band end in them.
+
+3.2 Port release after reset
+----------------------------
+
+Section 6 of the specification keeps both stream ports closed through the
+four clock edges after ``rst_n`` rises. After every rise, including the
+power-on reset, the bench requires ``s_axis_tready`` and ``m_axis_tvalid`` to
+be low after edges 2 to 4. After edge 1 a port may still hold the value it
+had when ``rst_n`` rose, because a pulse seen by one edge only reaches the
+port registers at edge 2, but it must not rise.
+
+The ``reset_min`` run ends with five pulses of one or two cycles of ``rst_n``
+low, at random points in the cycle, each followed by an 8-cycle reset and a
+case. A pulse is applied only while the design is idle or within the first
+five cycles of a tile's input, before the tile's last beat. With a row in
+flight a short pulse can leave a lane and the collector out of step, which
+the specification allows, and an RTL assertion in the collector then fails.
+
+3.3 Directed cases for the resolver, loader and reset
+-----------------------------------------------------
+
+Cases that aim at single bits of the resolver and the loader are given in
+the following table.
+
+=============  ==============  ===============================================
+Case           Runs            Content
+=============  ==============  ===============================================
+``rules``      stalls,         Rows that sum a full pixel and a strip of 1 to
+               reset_mid,      128 units of height, so every power of two
+               reset_min       from 256 to 32,768 appears once per row over
+                               eight paths, with both signs, under even-odd
+                               and nonzero. A third tile has strips of k/8
+                               of a row.
+``paths``      errors          Six tiles alternating between the banks: two
+                               with all 256 orders (512 edges), two with even
+                               orders only and two with odd orders only
+                               (flag 2). A valid bit that outlives its tile
+                               brings back a row of an earlier tile.
+``widths``     basic,          Tile 4 has, in each band, two rows with twelve
+               reset_min       crossings each, 13 to 23 columns wide,
+                               alternately entering from x < 0 and starting
+                               inside the tile, in both directions.
+``fullstop``   fullstop,       Tiles 7 to 9 are covered tiles followed by
+               reset_min       dense paths of 24 edges a band, for the check
+                               of section 3.1.
+=============  ==============  ===============================================
+
+The ``reset_mid`` run also resets the design while the ``workload`` case has
+every lane's front end stalled behind a full command queue, with
+``m_axis_tready`` held low, and then runs ``rules``. A crossing left in a lane
+pipeline by the reset would add to the first row of every lane.

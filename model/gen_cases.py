@@ -159,6 +159,21 @@ def widths():
                     sample += 1
                 paths.append((order, NONZERO, 0, edges))
             case.tile(paths)
+
+    # Wide crossings entering from x < 0, each lane's row fed back to back
+    paths = []
+    for order, fill in enumerate((NONZERO, EVEN_ODD)):
+        edges = []
+        for band in range(4):
+            for lane in (2 * band + order, (2 * band + 5 + order) % 8):
+                row = 8 * band + lane
+                for index in range(12):
+                    left = units(-7 + 0.37 * index) if index % 2 == 0 else units(1.5 + 0.29 * index)
+                    right = left + units(20 + index % 3)
+                    start, span = (left, right - left) if index % 4 < 2 else (right, left - right)
+                    edges.append(row_edge(row, start, span, winding=index % 2))
+        paths.append((order, fill, 0, sorted(edges, key=lambda edge: edge.ys)))
+    case.tile(paths)
     return case
 
 
@@ -238,6 +253,19 @@ def fullstop():
                (1, NONZERO, 0, [row_edge(row, 0, units(32)) for row in rows])])
     case.raw([(0x00E0E0E0, KIND_CONFIG, True)])
     case.tile([(0, NONZERO, 0, rectangle(5, 11, 2, 30))])
+
+    # Covered tiles followed by a few hundred edges, which the stop must cut
+    def dense(order):
+        edges = [Edge(units(case.random.uniform(4, 28)), 2048 * band, 2048 * band + 2048,
+                      case.random.randint(-1200, 1200), index % 2)
+                 for band in range(4) for index in range(24)]
+        return (order, case.random.randint(0, 1), 0, edges)
+
+    case.tile([(0, NONZERO, 1, FULL_TILE)] + [dense(order) for order in range(1, 5)])
+    case.tile([(0, NONZERO, 1, rectangle(0, 32, 0, 24)), dense(1),
+               (2, NONZERO, 1, FULL_TILE)] + [dense(order) for order in range(3, 6)])
+    case.tile([(0, EVEN_ODD, 1, rectangle(0, 16, 0, 32)), (1, NONZERO, 1, rectangle(16, 32, 0, 32))]
+              + [dense(order) for order in range(2, 6)])
     return case
 
 
@@ -281,6 +309,58 @@ def empty():
     # Visible rows in band 0 only
     case.tile([(0, NONZERO, 0, rectangle(1.5, 30, 1.5, 7.25)),
                (1, EVEN_ODD, 1, polygon([(4, 0), (20, 3), (8, 8)]))])
+    return case
+
+
+def paths():
+    case = Case("paths", 110)
+
+    # Every order holds one small visible rectangle, and the two banks are
+    # filled once in full before tiles leave orders out, so a valid bit that
+    # survives its tile brings back a stale path.
+    def tile(orders, shift):
+        shapes = []
+        for order in orders:
+            row, block = (order + shift) % 32, order // 32
+            left = 4 * block + 0.25 * (shift % 4)
+            edges = [Edge(units(left), 256 * row, 256 * row + 256, 0, 1),
+                     Edge(units(left + 1 + 0.5 * (order % 3)), 256 * row, 256 * row + 256, 0, 0)]
+            shapes.append((order, NONZERO, int(order % 5 == 0), edges))
+        case.random.shuffle(shapes)
+        case.tile(shapes)
+
+    everything = list(range(256))
+    for shift, orders in enumerate([everything, everything,
+                                    everything[0::2], everything[0::2],
+                                    everything[1::2], everything[1::2]]):
+        tile(orders, shift)
+    return case
+
+
+def rules():
+    case = Case("rules", 109)
+
+    # Each pixel of a row sums a full pixel of the base edge and a strip of
+    # h units of height. Powers of two set single bits of the low 16 bits of
+    # the sum, and each row meets every power once over the eight paths.
+    def stripes(order, fill, heights, base_winding, strip_winding):
+        edges = [Edge(0, 0, 8192, 0, base_winding)]
+        for row in range(32):
+            height = heights(row)
+            top = 256 * row + (37 * row + 11 * order) % (257 - height)
+            edges.append(Edge(0, top, top + height, 0, strip_winding))
+        return (order, fill, 0, edges)
+
+    def powers(order):
+        return lambda row: 1 << ((row + order) % 8)
+
+    def eighths(order):
+        return lambda row: 32 * (1 + (row + order) % 7)
+
+    # Past half a period under even-odd, then both ends of the nonzero clamp
+    case.tile([stripes(order, EVEN_ODD, powers(order), order % 2, 0) for order in range(8)])
+    case.tile([stripes(order, NONZERO, powers(order), (order + 1) % 2, order // 4) for order in range(8)])
+    case.tile([stripes(order, EVEN_ODD, eighths(order), order % 2, order // 4) for order in range(7)])
     return case
 
 
@@ -360,6 +440,40 @@ def workload():
 # -----------------------------------------------------------------------------
 
 
+# Edges that can still be broadcast after the path-band that hides the last
+# pixel, before the stop empties the fetch
+STOP_MARGIN = 96
+
+
+def edges_to_full(beats):
+    """Edges broadcast up to the path-band that hides the last pixel, or
+    None when the tile is never fully covered. The tile is cut after each
+    path-band in turn and run again through the model."""
+    tag, _, paths = model.load_tile(beats)
+    for index, path in enumerate(paths):
+        for band in range(model.BANDS):
+            bottom = model.BAND_HEIGHT * (band + 1)
+            kept = []
+            for edge in path.edges:
+                if edge.ys >> 11 > band:
+                    break
+                kept.append(edge._replace(ye=min(edge.ye, bottom)))
+            cut = [(tag, KIND_CONFIG, False)]
+            for order, fill, opaque, edges in paths[:index] + [(path.order, path.fill, path.opaque, kept)]:
+                cut += path_beats(order, fill, opaque, edges)
+            output, stats = model.run_tile(cut)
+            if output[-1][0] >> model.FLAG_FULL_COVERAGE & 1:
+                return stats["edges"]
+    return None
+
+
+def edge_limit(beats, stats):
+    covered = edges_to_full(beats)
+    if covered is None:
+        return stats["edges"]
+    return min(stats["edges"], covered + STOP_MARGIN)
+
+
 def estimate_cycles(stats):
     busy = stats["lane_cycles"] + 8 * stats["path_bands"]
     return max(stats["input_beats"], busy, stats["pixel_beats"] + 1)
@@ -373,9 +487,11 @@ def write_case(case, directory):
     model.write_input(f"{stem}.in.hex", case.beats, HEADER)
     model.write_output(f"{stem}.out.hex", expected, HEADER)
     with open(f"{stem}.info", "w") as handle:
-        for index, ((_, stats), set_name) in enumerate(zip(results, case.sets)):
+        tiles = zip(results, case.sets, model.split_tiles(case.beats))
+        for index, ((_, stats), set_name, beats) in enumerate(tiles):
             handle.write(f"tile {index} crossings {stats['crossings']} edges {stats['edges']} "
-                         f"pixel_beats {stats['pixel_beats']} set {set_name}\n")
+                         f"pixel_beats {stats['pixel_beats']} set {set_name} "
+                         f"edge_limit {edge_limit(beats, stats)}\n")
 
     # Read back through the model
     beats = model.read_input(f"{stem}.in.hex")
@@ -396,7 +512,7 @@ def main(arguments):
     directory = Path(arguments[0]) if arguments else CASE_DIRECTORY
     directory.mkdir(parents=True, exist_ok=True)
     cases = [basic(), widths(), errors(), fullstop(), banks(), order(), empty(),
-             random_case("random_a", 201), random_case("random_b", 202), workload()]
+             paths(), rules(), random_case("random_a", 201), random_case("random_b", 202), workload()]
 
     print(f"{'case':10s} {'tiles':>5s} {'in':>5s} {'out':>5s} {'rows':>5s} "
           f"{'edges':>6s} {'cross':>6s} {'cols':>6s} {'cycles':>7s}  flags")

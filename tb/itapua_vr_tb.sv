@@ -160,6 +160,7 @@ module itapua_vr_tb;
     logic [151:0]    status;
     string           set_name;
     int              crossings;
+    int              edge_limit;
   } tile_t;
 
   typedef struct {
@@ -242,8 +243,9 @@ module itapua_vr_tb;
         tile.first     = first;
         tile.count     = expected_beats.size() - first;
         tile.status    = output_words[word];
-        tile.set_name  = "";
-        tile.crossings = 0;
+        tile.set_name   = "";
+        tile.crossings  = 0;
+        tile.edge_limit = 0;
         expected_tiles.push_back(tile);
         first = expected_beats.size();
         tile_count++;
@@ -268,6 +270,7 @@ module itapua_vr_tb;
       int    crossings;
       int    edges;
       int    pixel_beats;
+      int    edge_limit;
       int    fields;
       tile_t tile;
 
@@ -275,9 +278,9 @@ module itapua_vr_tb;
       void'($fgets(line, fd));
       if (line.len() == 0 || line == "\n" || line.substr(0, 1) == "//")
         continue;
-      fields = $sscanf(line, "tile %d crossings %d edges %d pixel_beats %d set %s",
-                       index, crossings, edges, pixel_beats, set_name);
-      if (fields != 5 || index != tile_count || tiles_before + index >= expected_tiles.size()) begin
+      fields = $sscanf(line, "tile %d crossings %d edges %d pixel_beats %d set %s edge_limit %d",
+                       index, crossings, edges, pixel_beats, set_name, edge_limit);
+      if (fields != 6 || index != tile_count || tiles_before + index >= expected_tiles.size()) begin
         $display("ERROR case %s: cannot use line of %s: %s", name, info_path, line);
         errors = errors + 1;
         finish_run();
@@ -289,8 +292,15 @@ module itapua_vr_tb;
         errors = errors + 1;
         finish_run();
       end
-      expected_tiles[tiles_before + index].set_name  = set_name;
-      expected_tiles[tiles_before + index].crossings = crossings;
+      if (edge_limit > edges || (!tile.status[8] && edge_limit != edges)) begin
+        $display("ERROR case %s tile %0d: edge limit %0d does not fit %0d edges with flag 8 %b",
+                 name, index, edge_limit, edges, tile.status[8]);
+        errors = errors + 1;
+        finish_run();
+      end
+      expected_tiles[tiles_before + index].set_name   = set_name;
+      expected_tiles[tiles_before + index].crossings  = crossings;
+      expected_tiles[tiles_before + index].edge_limit = edge_limit;
       tile_count++;
     end
     $fclose(fd);
@@ -467,6 +477,12 @@ module itapua_vr_tb;
                        tile_name(tile), tile.status[143:128], tile.status[127:0], user, data,
                        data[8:0], data[63:32], data[79:64]));
 
+    // A covered tile must stop its fetch, so its count stays well below the
+    // model's, which has no stop
+    if (int'(data[79:64]) > tile.edge_limit)
+      report($sformatf("%s: %0d edges broadcast, the full-coverage stop allows %0d of the model's %0d",
+                       tile_name(tile), data[79:64], tile.edge_limit, tile.status[79:64]));
+
     result.set_name        = tile.set_name;
     result.crossings       = tile.crossings;
     result.pixel_beats     = got_keys.size();
@@ -521,6 +537,33 @@ module itapua_vr_tb;
     if (!rst_n && reset_edges >= 3 && (s_axis_tready || m_axis_tvalid))
       report($sformatf("s_axis_tready %b, m_axis_tvalid %b rose while rst_n is low",
                        s_axis_tready, m_axis_tvalid));
+  end
+
+  // After rst_n rises the ports stay closed through four edges, whatever the
+  // reset length. A pulse seen by one edge only closes them at the second,
+  // so at the first they may keep an old high but must not rise.
+  int   release_edges = 5;
+  logic ready_at_rise = 1'b0;
+  logic valid_at_rise = 1'b0;
+
+  always @(posedge rst_n) begin
+    release_edges = 0;
+    ready_at_rise = s_axis_tready;
+    valid_at_rise = m_axis_tvalid;
+  end
+
+  always @(posedge clk) begin
+    if (release_edges < 5)
+      release_edges = release_edges + 1;
+  end
+
+  always @(negedge clk) begin
+    if (release_edges >= 1 && release_edges <= 4) begin
+      if ((s_axis_tready && (release_edges > 1 || !ready_at_rise)) ||
+          (m_axis_tvalid && (release_edges > 1 || !valid_at_rise)))
+        report($sformatf("release edge %0d: s_axis_tready %b, m_axis_tvalid %b, both must stay low to edge 4",
+                         release_edges, s_axis_tready, m_axis_tvalid));
+    end
   end
 
   // ===========================================================================
@@ -603,7 +646,7 @@ module itapua_vr_tb;
   endtask
 
   // Reset with both streams stalled
-  task automatic reset_when_stalled(input string traffic);
+  task automatic reset_when_stalled(input string traffic, input string next_case);
     int stalled;
     int waited;
 
@@ -625,7 +668,7 @@ module itapua_vr_tb;
       report("no output beat waiting when reset is asserted");
 
     random_offset();
-    apply_reset($urandom_range(24, 8), 100, "basic", "");
+    apply_reset($urandom_range(24, 8), 100, next_case, "");
     wait_done();
   endtask
 
@@ -660,6 +703,37 @@ module itapua_vr_tb;
 
     random_offset();
     apply_reset(8, ready_percent, next_case, "");
+    wait_done();
+  endtask
+
+  // Short rst_n pulse, then a full reset. The pulse falls while the design
+  // is idle or in the first cycles of a tile's input, never with a row in
+  // flight, because a lane and the collector can then be left out of step.
+  task automatic reset_pulse(input int low_cycles, input bit with_input, input string next_case);
+    ready_percent = 100;
+    gap_percent   = 0;
+    if (with_input) begin
+      load_case("basic");
+      repeat ($urandom_range(4, 0))
+        @(posedge clk);
+    end else begin
+      repeat ($urandom_range(40, 1))
+        @(posedge clk);
+    end
+
+    random_offset();
+    score        = 1'b0;
+    check_stream = 1'b0;
+    $display("rst_n pulse at cycle %0d, %0d ps into the cycle, for %0d cycles, s_axis ready %b, m_axis valid %b",
+             cycle, $rtoi(($realtime - last_rise) * 1000.0 + 0.5), low_cycles, s_axis_tready, m_axis_tvalid);
+    rst_n = 1'b0;
+    #(low_cycles * period_ps * 0.001);
+    rst_n = 1'b1;
+    repeat ($urandom_range(8, 1))
+      @(posedge clk);
+
+    random_offset();
+    apply_reset(8, 100, next_case, "");
     wait_done();
   endtask
 
@@ -749,11 +823,11 @@ module itapua_vr_tb;
     // power-on reset, then the run's first cases
     case (test)
       "basic":    apply_reset(12, ready_percent, "basic", "widths");
-      "errors":   apply_reset(12, ready_percent, "errors", "");
+      "errors":   apply_reset(12, ready_percent, "errors", "paths");
       "fullstop": apply_reset(12, ready_percent, "fullstop", "");
       "banks":    apply_reset(12, ready_percent, "banks", "empty");
       "order":    apply_reset(12, ready_percent, "order", "");
-      "stalls":   apply_reset(12, ready_percent, "random_a", "");
+      "stalls":   apply_reset(12, ready_percent, "random_a", "rules");
       "random":   apply_reset(12, ready_percent, "random_b", "");
       "workload": apply_reset(12, ready_percent, "workload", "");
       default:    apply_reset(12, ready_percent, "basic", "");
@@ -763,14 +837,20 @@ module itapua_vr_tb;
 
     // reset runs
     if (test == "reset_mid") begin
-      reset_when_stalled("random_b");
+      reset_when_stalled("random_b", "basic");
       reset_in_transfer("random_a");
+      reset_when_stalled("workload", "rules");
     end
     if (test == "reset_min") begin
       reset_minimum("fullstop");
       reset_minimum("errors");
       reset_minimum("banks");
       reset_minimum("basic");
+      reset_pulse(1, 1'b1, "rules");
+      reset_pulse(2, 1'b1, "widths");
+      reset_pulse(1, 1'b0, "basic");
+      reset_pulse(1, 1'b1, "fullstop");
+      reset_pulse(2, 1'b0, "empty");
     end
 
     // nothing may follow the last tile
