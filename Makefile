@@ -1,0 +1,146 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Implementation flow of itapua-vr
+# -----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN      ?= vr_lane
+NUM_THREADS ?= 4
+BUILD_DIR   ?= build/$(DESIGN)
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+KLAYOUT  ?= klayout
+
+include flow/asap7.mk
+include flow/$(DESIGN).mk
+
+export DESIGN NUM_THREADS BUILD_DIR
+export TECH_LEF CELL_LEFS MAKE_TRACKS SET_RC SITE TAP_CELL TIE_HIGH TIE_LOW BUFFER
+export LIBS_SS SYNTH_FLOP_LIB SYNTH_LOGIC_LIBS MACRO_LEFS MACRO_LIBS DONT_USE SLVT_CELLS
+export CLOCK_PERIOD RTL_FILES BLACK_BOXES SYNTH_PARAMETERS
+export UTILIZATION AREA_GROWTH ASPECT_RATIO CORE_MARGIN TAP_DISTANCE
+export FLOW_MODE PLACE_DENSITY
+
+export LEVEL_DIR := flow/$(DESIGN)
+export SDC_FILE  := flow/constraints/$(DESIGN).sdc
+
+# =============================================================================
+# Checkpoints
+# =============================================================================
+
+SYNTH_NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
+SCAN_DB       := $(BUILD_DIR)/scan/$(DESIGN).odb
+FLOORPLAN_DB  := $(BUILD_DIR)/floorplan/$(DESIGN).odb
+PDN_DB        := $(BUILD_DIR)/pdn/$(DESIGN).odb
+GLOBAL_DB     := $(BUILD_DIR)/place/$(DESIGN)_global.odb
+PLACE_DB      := $(BUILD_DIR)/place/$(DESIGN).odb
+PLACE_IMAGE   := $(BUILD_DIR)/place/$(DESIGN).png
+CI_RESULT     := $(BUILD_DIR)/ci/checks.txt
+
+.PHONY: all synth scan floorplan pdn place_global place ci-flow clean
+all: place ci-flow
+synth: $(SYNTH_NETLIST)
+scan: $(SCAN_DB)
+floorplan: $(FLOORPLAN_DB)
+pdn: $(PDN_DB)
+place_global: $(GLOBAL_DB)
+place: $(PLACE_DB) $(PLACE_IMAGE)
+ci-flow: $(CI_RESULT)
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# =============================================================================
+# Input stamps
+# =============================================================================
+
+# Each stage depends on a stamp that holds the hashes of its own inputs and
+# the stamp of the stage before it. A stamp is rewritten only when its content
+# changes, so a fresh checkout over a kept build folder reruns nothing.
+
+LEVEL_SETTINGS := flow/asap7.mk flow/$(DESIGN).mk
+OPENROAD_LIBS  := flow/scripts/libraries.tcl
+KIT_SETTINGS    = $(TECH_LEF) $(CELL_LEFS) $(LIBS_SS) $(MACRO_LEFS) $(MACRO_LIBS) $(NUM_THREADS)
+stamp = flow/scripts/stamp.sh $@ "$(KIT_SETTINGS) $(1)" $(2)
+
+.PHONY: FORCE
+FORCE:
+
+$(BUILD_DIR)/synth/inputs: FORCE
+	@$(call stamp,$(RTL_FILES) $(BLACK_BOXES) $(SYNTH_PARAMETERS),flow/scripts/synth.tcl $(RTL_FILES) $(LEVEL_SETTINGS))
+
+$(BUILD_DIR)/scan/inputs: $(BUILD_DIR)/synth/inputs FORCE
+	@$(call stamp,,$< flow/scripts/scan.tcl $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
+
+$(BUILD_DIR)/floorplan/inputs: $(BUILD_DIR)/scan/inputs FORCE
+	@$(call stamp,,$< flow/scripts/floorplan.tcl $(LEVEL_DIR)/outline.tcl $(LEVEL_DIR)/pins.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
+
+$(BUILD_DIR)/pdn/inputs: $(BUILD_DIR)/floorplan/inputs FORCE
+	@$(call stamp,,$< flow/scripts/pdn.tcl $(LEVEL_DIR)/pdn.tcl $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
+
+$(BUILD_DIR)/place/global_inputs: $(BUILD_DIR)/pdn/inputs FORCE
+	@$(call stamp,,$< flow/scripts/global_place.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
+
+$(BUILD_DIR)/place/inputs: $(BUILD_DIR)/place/global_inputs FORCE
+	@$(call stamp,,$< flow/scripts/place.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
+
+$(BUILD_DIR)/place/image_inputs: $(BUILD_DIR)/place/inputs FORCE
+	@$(call stamp,,$< flow/scripts/layout_image.py)
+
+$(BUILD_DIR)/ci/inputs: $(BUILD_DIR)/place/global_inputs FORCE
+	@$(call stamp,,$< flow/scripts/ci_check.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+# openroad STAGE SCRIPT: run one OpenROAD script, keep its log and run time
+openroad = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/scripts/$(2).tcl \
+             > $(BUILD_DIR)/$(1)/$(2).log 2>&1 || { tail -n 30 $(BUILD_DIR)/$(1)/$(2).log; exit 1; }
+timed = /usr/bin/time -f "%e s, %M kB" -o $(BUILD_DIR)/$(1)/$(2).time
+
+$(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs
+	$(call timed,synth,synth) $(YOSYS) -q -l $(BUILD_DIR)/synth/synth.log -c flow/scripts/synth.tcl
+	@grep -E "Chip area|cells$$" $(BUILD_DIR)/synth/stat.txt | head -n 2
+
+$(SCAN_DB): $(BUILD_DIR)/scan/inputs $(SYNTH_NETLIST)
+	$(call timed,scan,scan) $(call openroad,scan,scan)
+	@tail -n 3 $(BUILD_DIR)/scan/scan.log
+
+$(FLOORPLAN_DB): $(BUILD_DIR)/floorplan/inputs $(SCAN_DB)
+	$(call timed,floorplan,floorplan) $(call openroad,floorplan,floorplan)
+	@grep -E "^(Cell|Core|Die) " $(BUILD_DIR)/floorplan/floorplan.log
+
+$(PDN_DB): $(BUILD_DIR)/pdn/inputs $(FLOORPLAN_DB)
+	$(call timed,pdn,pdn) $(call openroad,pdn,pdn)
+	@grep -E "PDN-0(001|232)|PSM" $(BUILD_DIR)/pdn/pdn.log | head -n 4
+
+$(GLOBAL_DB): $(BUILD_DIR)/place/global_inputs $(PDN_DB)
+	$(call timed,place,global_place) $(call openroad,place,global_place)
+
+$(PLACE_DB): $(BUILD_DIR)/place/inputs $(GLOBAL_DB)
+	$(call timed,place,place) $(call openroad,place,place)
+	@cat $(BUILD_DIR)/place/summary.txt
+
+$(PLACE_IMAGE): $(BUILD_DIR)/place/image_inputs $(PLACE_DB)
+	$(KLAYOUT) -zz -r flow/scripts/layout_image.py \
+	  -rd layout=$(BUILD_DIR)/place/$(DESIGN).def -rd image=$@ \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  > $(BUILD_DIR)/place/layout_image.log 2>&1 || { cat $(BUILD_DIR)/place/layout_image.log; exit 1; }
+
+# The checks of CI run in a session for each mode, on the globally placed
+# database. Both modes run before the result is judged.
+$(CI_RESULT): $(BUILD_DIR)/ci/inputs $(GLOBAL_DB)
+	@status=0; \
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	    flow/scripts/ci_check.tcl > $(BUILD_DIR)/ci/$$mode.log 2>&1 || status=1; \
+	  grep -E "^CHECK|^    |^Error" $(BUILD_DIR)/ci/$$mode.log || status=1; \
+	done; \
+	grep -h "^CHECK" $(BUILD_DIR)/ci/func.log $(BUILD_DIR)/ci/shift.log > $@; \
+	exit $$status

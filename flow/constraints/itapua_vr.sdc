@@ -1,0 +1,121 @@
+# -----------------------------------------------------------------------------
+# itapua_vr.sdc
+# Timing constraints of the top level
+# -----------------------------------------------------------------------------
+
+# Times in ps, capacitances in fF, as in the ASAP7 views.
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+if {[info exists ::SIGNOFF_MODE]} {
+  set sdc_mode $::SIGNOFF_MODE
+} else {
+  set sdc_mode $::env(SIGNOFF_MODE)
+}
+
+switch $sdc_mode {
+  func    { set sdc_period 941;  set sdc_test 0 }
+  shift   { set sdc_period 4000; set sdc_test 1 }
+  default { error "itapua_vr.sdc: unknown mode $sdc_mode" }
+}
+
+# =============================================================================
+# Clock clk
+# =============================================================================
+
+create_clock -name clk -period $sdc_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they are derated by 10%. The
+# lanes have views of their own at each corner and keep the 5%.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# =============================================================================
+# Test control
+# =============================================================================
+
+# The implementation flow sets flow_test_free, so that scan_en is buffered
+# and scan paths get hold repair. Each sign-off mode holds both pins.
+if {![info exists ::flow_test_free] || !$::flow_test_free} {
+  # scan_en is 0 in func, where the scan paths are idle, and 1 in shift
+  set_case_analysis $sdc_test [get_ports scan_en]
+  # test_mode selects the reset bypass and is 1 only in shift
+  set_case_analysis $sdc_test [get_ports test_mode]
+} elseif {$sdc_mode eq "func"} {
+  # test_mode feeds only the reset bypass and the lanes' unused pins, so the
+  # flow holds it at 0 in func too. Otherwise rst_n would reach every reset
+  # through the bypass, a path that exists in shift alone.
+  set_case_analysis 0 [get_ports test_mode]
+  # scan_en stays free for buffering and hold repair, but it is static in
+  # func, so its setup is timed in shift only
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# =============================================================================
+# Ports
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Test ports, and the streams in shift, give 60% of the period to the tester
+set test_budget [expr {round(0.6 * $sdc_period)}]
+
+if {$sdc_mode eq "func"} {
+  set binner_budget  425
+  set blender_budget 375
+} else {
+  set binner_budget  $test_budget
+  set blender_budget $test_budget
+}
+
+# Binner stream, west edge
+set binner_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
+set_input_delay  {*}$outside -max $binner_budget $binner_inputs
+set_input_delay  {*}$outside -min 0              $binner_inputs
+set_output_delay {*}$outside -max $binner_budget [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0              [get_ports s_axis_tready]
+
+# Blender stream, east edge
+set blender_outputs [get_ports {m_axis_tdata* m_axis_tuser* m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$outside -max $blender_budget $blender_outputs
+set_output_delay {*}$outside -min 0               $blender_outputs
+set_input_delay  {*}$outside -max $blender_budget [get_ports m_axis_tready]
+set_input_delay  {*}$outside -min 0               [get_ports m_axis_tready]
+
+# Clock, reset and test, south edge
+set test_inputs [get_ports {rst_n scan_en test_mode scan_in*}]
+set_input_delay  {*}$outside -max $test_budget $test_inputs
+set_input_delay  {*}$outside -min 0            $test_inputs
+set_output_delay {*}$outside -max $test_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0            [get_ports scan_out*]
+
+# =============================================================================
+# Reset
+# =============================================================================
+
+if {$sdc_mode eq "func"} {
+  # rst_n may change at any time and enters the two-flop synchronizer, so it
+  # has no hold check, and its wire to the first stage is bounded to one
+  # period so that the synchronizer sees it within a cycle
+  set_max_delay $sdc_period -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+}

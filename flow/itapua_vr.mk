@@ -1,0 +1,115 @@
+# -----------------------------------------------------------------------------
+# itapua_vr.mk
+# Flow settings of the top level
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Lane abstract
+# =============================================================================
+
+# The top is built against the views of the placed lane. Until the lane is
+# routed, its timing model has an ideal clock and estimated wires, so every
+# figure of the top that rests on it is an estimate.
+LANE_BUILD    := build/vr_lane
+LANE_DB       := $(LANE_BUILD)/place/vr_lane.odb
+LANE_ABSTRACT := $(LANE_BUILD)/abstract
+LANE_LEF      := $(LANE_ABSTRACT)/vr_lane.lef
+LANE_LIB_SS   := $(LANE_ABSTRACT)/vr_lane_ss.lib
+LANE_LIB_FF   := $(LANE_ABSTRACT)/vr_lane_ff.lib
+
+LIBS_FF := $(call vt_libs,RVT,FF) $(call vt_libs,LVT,FF) $(call vt_libs,SLVT,FF)
+
+# The top's power mesh reaches M8 and M9, which need a resistance of their own
+PLATFORM_RC := $(SET_RC)
+SET_RC      := flow/itapua_vr/rc.tcl
+export PLATFORM_RC
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+# The lane enters as its Liberty cell, which is a black box with ports only.
+# The SRAM macros are black boxes from their own Liberty views. The synthesis
+# script reads the top RTL as elaborated by flow/itapua_vr/elaborate.tcl.
+CLOCK_PERIOD     := 941
+RTL_SOURCES      := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/top/*.v))
+RTL_FILES        := $(BUILD_DIR)/synth/$(DESIGN)_rtl.v
+BLACK_BOXES      :=
+MACRO_LEFS       := $(SRAM_LEFS) $(LANE_LEF)
+MACRO_LIBS       := $(SRAM_LIBS) $(LANE_LIB_SS)
+SYNTH_PARAMETERS :=
+
+export RTL_SOURCES
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# The outline is derived from the lane outline in flow/itapua_vr/outline.tcl.
+# UTILIZATION is the limit that outline.tcl checks the spine against.
+UTILIZATION  := 0.56
+AREA_GROWTH  := 0.15
+CORE_MARGIN  := 2.16
+TAP_DISTANCE := 25
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+FLOW_MODE     := func
+PLACE_DENSITY := 0.60
+
+# =============================================================================
+# Lane abstract rules
+# =============================================================================
+
+.PHONY: abstract
+abstract: $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF)
+
+$(LANE_DB):
+	@echo "itapua_vr.mk: $@ is missing, place the lane first (make DESIGN=vr_lane place)" >&2
+	@exit 1
+
+$(LANE_ABSTRACT)/inputs: $(LANE_DB) FORCE
+	@flow/scripts/stamp.sh $@ "$(LIBS_SS) $(LIBS_FF)" $(LANE_DB) \
+	  flow/scripts/abstract.tcl flow/constraints/vr_lane.sdc $(PLATFORM_RC)
+
+# abstract_view CORNER LIBS: the lane's views at one corner, one session each
+abstract_view = SET_RC=$(PLATFORM_RC) ABSTRACT_BLOCK=vr_lane ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(2)" \
+  ABSTRACT_DB=$(LANE_DB) ABSTRACT_SDC=flow/constraints/vr_lane.sdc ABSTRACT_DIR=$(LANE_ABSTRACT) \
+  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/scripts/abstract.tcl \
+  > $(LANE_ABSTRACT)/$(1).log 2>&1 || { tail -n 30 $(LANE_ABSTRACT)/$(1).log; exit 1; }
+
+# The LEF is written in the slow session. Its layers M1 to M5 are the lane's
+# routing layers.
+$(LANE_LEF) $(LANE_LIB_SS) &: $(LANE_ABSTRACT)/inputs
+	@ABSTRACT_LEF=$(LANE_LEF) ABSTRACT_LAYERS="M1 M2 M3 M4 M5" $(call abstract_view,ss,$(LIBS_SS))
+	@tail -n 1 $(LANE_ABSTRACT)/ss.log
+
+$(LANE_LIB_FF): $(LANE_ABSTRACT)/inputs
+	@$(call abstract_view,ff,$(LIBS_FF))
+	@tail -n 1 $(LANE_ABSTRACT)/ff.log
+
+# =============================================================================
+# Elaboration rules
+# =============================================================================
+
+$(BUILD_DIR)/synth/rtl_inputs: $(LANE_LIB_SS) FORCE
+	@flow/scripts/stamp.sh $@ "$(SYNTH_FLOP_LIB) $(MACRO_LIBS)" $(RTL_SOURCES) \
+	  $(MACRO_LIBS) flow/itapua_vr/elaborate.tcl
+
+$(RTL_FILES): $(BUILD_DIR)/synth/rtl_inputs
+	$(YOSYS) -q -l $(BUILD_DIR)/synth/elaborate.log -c flow/itapua_vr/elaborate.tcl
+
+$(BUILD_DIR)/synth/inputs: $(RTL_FILES)
+
+# The netlist needs only the lane's ports, so a new abstract reruns the top
+# from its floorplan.
+$(BUILD_DIR)/floorplan/$(DESIGN).odb: $(LANE_ABSTRACT)/inputs $(LANE_LIB_FF)
+
+# pins.tcl sources the macro and keep-out scripts, and every stage reads
+# rc.tcl. The floorplan's own stamp lists none of them.
+$(BUILD_DIR)/floorplan/level_inputs: FORCE
+	@flow/scripts/stamp.sh $@ "" flow/itapua_vr/macros.tcl flow/itapua_vr/keepout.tcl flow/itapua_vr/rc.tcl
+
+$(BUILD_DIR)/floorplan/$(DESIGN).odb: $(BUILD_DIR)/floorplan/level_inputs

@@ -1,0 +1,84 @@
+# -----------------------------------------------------------------------------
+# outline.tcl
+# Top outline from the lane outline and the spine
+# -----------------------------------------------------------------------------
+
+# Die and spine (all sizes in um)
+#
+#   lane outline    112.320 x 136.080, from the lane's own floorplan
+#   channel          10.368, 24 steps of the lane's 0.432 grid, under 12
+#   margin            2.160 from die to core, lanes flush with the core
+#   die width       2 x 2.160 + 4 x 112.320 + 3 x 10.368      = 484.704
+#   3:2 height      484.704 x 2 / 3                           = 323.136
+#   spine left      323.136 - 2 x 2.160 - 2 x 136.080         =  46.656
+#   spine            46.656 up to the 2.16 row and track grid =  47.520
+#   die height      2 x 2.160 + 2 x 136.080 + 47.520          = 324.000
+#
+# The spine holds a 42.0 um SRAM with 2.16 um below and 3.36 um above it,
+# and beside the keep-out (20 um of the north half) 27.27 um of rows. Its
+# 480.384 x 47.520 = 22,828 um2 less 4,073 um2 of SRAMs and 407 um2 of
+# keep-out leave 18,348 um2, which must hold the top's cells with their
+# growth at no more than UTILIZATION.
+
+set channel 10.368
+set spine   47.520
+set margin  $::env(CORE_MARGIN)
+
+set lane_master [[ord::get_db] findMaster vr_lane]
+if {$lane_master eq "NULL"} {
+  error "outline.tcl: no vr_lane abstract is loaded"
+}
+set lane_width  [expr {[$lane_master getWidth]  / double($dbu)}]
+set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
+
+set die_width  [expr {2 * $margin + 4 * $lane_width + 3 * $channel}]
+set die_height [expr {2 * $margin + 2 * $lane_height + $spine}]
+
+# The 2.16 um step keeps lanes, mirrored lanes and SRAMs on rows and tracks
+foreach {name value step} [list width $die_width 0.432 height $die_height 2.16 margin $margin 2.16] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error "outline.tcl: die $name $value um is off the $step um grid"
+  }
+}
+
+set aspect [expr {$die_width / $die_height}]
+if {abs($aspect - 1.5) > 0.015} {
+  error [format "outline.tcl: aspect %.3f is not 3:2" $aspect]
+}
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  -site      $::env(SITE)
+
+# =============================================================================
+# Spine capacity
+# =============================================================================
+
+set logic_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master getName] eq "vr_lane"} {
+    continue
+  } elseif {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set logic_area [expr {$logic_area + $area}]
+  }
+}
+
+set spine_bottom [expr {$margin + $lane_height}]
+set spine_top    [expr {$spine_bottom + $spine}]
+set spine_width  [expr {$die_width - 2 * $margin}]
+set free_area    [expr {$spine_width * $spine - $macro_area - 20.0 * 20.0}]
+set needed_area  [expr {$logic_area * (1.0 + $::env(AREA_GROWTH)) / $::env(UTILIZATION)}]
+
+puts [format "Die %.3f x %.3f um, aspect %.3f, spine %.3f um at y %.3f" \
+  $die_width $die_height $aspect $spine $spine_bottom]
+puts [format "Spine %.0f um2 free, %.0f um2 of cells (%.0f um2 with growth at %.0f%%)" \
+  $free_area $logic_area $needed_area [expr {100 * $::env(UTILIZATION)}]]
+if {$needed_area > $free_area} {
+  error "outline.tcl: the spine is too small for the top's cells"
+}

@@ -1,0 +1,89 @@
+# -----------------------------------------------------------------------------
+# abstract.tcl
+# LEF abstract and timing model of a placed block
+# -----------------------------------------------------------------------------
+
+set block_name $::env(ABSTRACT_BLOCK)
+set corner     $::env(ABSTRACT_CORNER)
+set out_dir    $::env(ABSTRACT_DIR)
+
+# One corner a session, since with several loaded every view gets the slow
+# corner's clock to output
+suppress_message STA 1212
+foreach lib $::env(ABSTRACT_LIBS) {
+  read_liberty $lib
+}
+
+read_db $::env(ABSTRACT_DB)
+source $::env(SET_RC)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# =============================================================================
+# Constraints
+# =============================================================================
+
+# The block's SDC is read without set_driving_cell, because the model would
+# otherwise count the driver of the clock port into every arc. The top times
+# its own drivers into the model's pin capacitances.
+set sdc_file [open $::env(ABSTRACT_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+
+set drivers [regsub -all -line {^\s*set_driving_cell\s.*$} $sdc_text "" model_text]
+if {$drivers == 0} {
+  puts "abstract.tcl: $::env(ABSTRACT_SDC) sets no driving cell"
+}
+
+set model_sdc $out_dir/${block_name}_$corner.sdc
+set sdc_file [open $model_sdc w]
+puts -nonewline $sdc_file $model_text
+close $sdc_file
+
+# Scan pins stay free, so that the model carries their arcs for both modes
+set ::SIGNOFF_MODE   func
+set ::flow_test_free 1
+read_sdc $model_sdc
+
+if {[llength [get_ports -quiet clk]] != 1 || [llength [all_clocks]] != 1} {
+  error "abstract.tcl: $block_name needs exactly one clock on port clk"
+}
+
+# =============================================================================
+# Timing model
+# =============================================================================
+
+# The clock is ideal until the block has its tree, and the source latency
+# stays out of the model
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model \
+  -library_name ${block_name}_$corner \
+  -cell_name    $block_name \
+  $out_dir/${block_name}_$corner.lib
+
+puts [format "%s %s: WNS %.1f ps, %d ports" $block_name $corner \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [llength [get_ports *]]]
+
+# =============================================================================
+# Abstract
+# =============================================================================
+
+# The block routes on every layer up to its top one, which a placed database
+# does not show yet, so each of those layers is blocked over the whole
+# outline before the abstract is written.
+if {[info exists ::env(ABSTRACT_LEF)]} {
+  set die [$block getDieArea]
+  set tech [ord::get_db_tech]
+  foreach layer_name $::env(ABSTRACT_LAYERS) {
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "abstract.tcl: no layer $layer_name"
+    }
+    odb::dbObstruction_create $block $layer \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+}
