@@ -144,3 +144,53 @@ $(CI_RESULT): $(BUILD_DIR)/ci/inputs $(GLOBAL_DB)
 	done; \
 	grep -h "^CHECK" $(BUILD_DIR)/ci/func.log $(BUILD_DIR)/ci/shift.log > $@; \
 	exit $$status
+
+# =============================================================================
+# Floorplan check
+# =============================================================================
+
+# check-floorplan CHECK_DB=...: the level's placed or floorplanned database
+# against the floorplan and scan targets. The damaged copy must fail, so that
+# a check that cannot see a fault is caught too.
+CHECK_DB ?= $(PLACE_DB)
+CHECK_DIR := $(BUILD_DIR)/check
+
+.PHONY: check-floorplan
+check-floorplan:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl \
+	  | tee $(CHECK_DIR)/floorplan.txt
+	CHECK_DB=$(CHECK_DB) BROKEN_DB=$(CHECK_DIR)/broken.odb \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/break_floorplan.tcl > $(CHECK_DIR)/broken.log 2>&1
+	@if CHECK_DB=$(CHECK_DIR)/broken.odb $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl \
+	     > $(CHECK_DIR)/broken.txt 2>&1; then \
+	   echo "floorplan check passed a damaged database"; exit 1; \
+	 else \
+	   grep "CHECK FAIL" $(CHECK_DIR)/broken.txt; echo "damaged database failed the check, as it must"; \
+	 fi
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-function ci-layout
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout
+	@echo "ci: 2 passed, 0 failed"
+
+ci-function:
+	signoff run signoff/itapua_vr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_itapua_vr
+	signoff run signoff/vr_lane.toml --only lock,design,bench -j 4 --out build/signoff/ci_vr_lane
+
+ci-layout:
+	$(MAKE) --no-print-directory DESIGN=vr_lane place ci-flow check-floorplan
+	signoff run signoff/vr_lane.toml --early build/vr_lane/place/vr_lane_global.odb \
+	  --out build/signoff/early_vr_lane
+	$(MAKE) --no-print-directory DESIGN=itapua_vr abstract floorplan
+	$(MAKE) --no-print-directory DESIGN=itapua_vr check-floorplan \
+	  CHECK_DB=build/itapua_vr/floorplan/itapua_vr.odb
+	signoff run signoff/itapua_vr.toml --early build/itapua_vr/synth/itapua_vr.v \
+	  --out build/signoff/early_itapua_vr

@@ -421,3 +421,143 @@ part of the top logic is in reset.
 
 A reset discards every loaded and partly resolved tile. No transfer is
 accepted on either stream while the logic behind it is in reset.
+
+7 Units and pipelines
+=====================
+
+The pipelines of the two levels are described in the top pipeline and lane
+pipeline documents, which belong to this specification. They give every
+stage, its latency and its stalls.
+
+8 Size
+======
+
+The planned sizes of 26,000 cells per lane and 16,000 cells in the top were
+estimates made before the first synthesis. ``PIXELS_PER_CROSSING`` moves the
+lane's size most, so the lane was synthesized at each usable value. The
+results are given in the following table (run lane-synth-1).
+
+=======================  ================  ===================
+PIXELS_PER_CROSSING      Lane cells        Note
+=======================  ================  ===================
+4                        50,135            Chosen
+5                        52,800
+6                        54,300
+8                        57,300
+=======================  ================  ===================
+
+No usable value comes near 26,000, so 4, the nearest, is set and the planned
+sizes are corrected to the measured ones. Below 4 a crossing of four columns
+takes two cycles and the crossing rate misses eight a cycle. The corrected
+figures are given in the following table.
+
+=====================  =================  ======================================
+Level                  Synthesized cells  Main contents
+=====================  =================  ======================================
+``vr_lane``            50,135             7,961 flip-flops: 16-entry input FIFO
+                                          (90 bits), two 33 x 22-bit
+                                          accumulator banks, 128 x 8-bit
+                                          visibility, two 256-bit row slots and
+                                          the crossing, scatter and resolve
+                                          pipelines
+``itapua_vr`` (own)    53,767             9,766 flip-flops: 24 active-edge
+                                          slots of 64 bits, the 12-stage edge
+                                          setup, 16 collector beat slots, the
+                                          256 x 2 path valid bits and the tag
+                                          FIFO
+Block                  454,847            8 lanes, the top and 8 SRAMs
+=====================  =================  ======================================
+
+The synthesis maps adders as parallel-prefix trees, which costs about 15% of
+cells against the kit's ripple adder cells but is needed to meet 941 ps. The
+top's own cells exceed the locked sign-off bound of 1.5 times 32,000, which
+is listed as an open item.
+
+9 Floorplan
+===========
+
+9.1 Lane
+--------
+
+The lane outline is derived from the scan netlist's cell area. Repair, hold
+buffers at the boundary registers and the clock tree are allowed 15% more
+area, and the outline is sized so that the lane reaches 56% utilization with
+that growth. The derivation is given in the following table (run
+lane-place-1).
+
+======================================  ======================
+Item                                    Value
+======================================  ======================
+Cell area after scan swap               7,061 um2
+With 15% growth                         8,120 um2
+Core at 56%                             14,500 um2
+Core (rounded to the grid)              110.16 x 133.92 um
+Die, with a 1.08 um margin              112.32 x 136.08 um
+Placed utilization                      47.9%, 55.1% with growth
+======================================  ======================
+
+The die is a multiple of 0.432 um in x and 2.16 um in y, which are common
+multiples of the site, the row height and the M2 to M5 track pitches, so that
+the top can place copies and mirrored copies on its own rows and tracks.
+Every lane pin is on M3 on the north edge, grouped from west to east as
+broadcast, coverage, clock, reset and test, and row output.
+
+9.2 Top
+-------
+
+The die is a 3:2 rectangle with the data flowing from west to east. The
+lanes form two rows of four. The north row is mirrored (MX), so every lane's
+pin edge faces the spine of top logic between the rows. The derivation is
+given in the following table.
+
+======================================  ==============================================
+Item                                    Value
+======================================  ==============================================
+Lane outline                            112.320 x 136.080 um
+Channel between lanes                   10.368 um (limit 12)
+Die margin                              2.160 um
+Die width                               2 x 2.160 + 4 x 112.320 + 3 x 10.368 = 484.704 um
+Height for 3:2                          323.136 um
+Spine                                   323.136 - 2 x 2.160 - 2 x 136.080 = 46.656 um,
+                                        rounded up to the 2.16 um grid: 47.520 um
+Die                                     484.704 x 324.000 um (aspect 1.496)
+======================================  ==============================================
+
+The spine holds the 42 um tall SRAMs with 2.16 um below and 3.36 um above
+them. From west to east it holds the input stage and loader, the four
+256x64 edge SRAMs and the two 256x32 path SRAMs in back-to-back pairs with
+their pins facing outward to their logic, the path fetch and active-edge
+unit, the broadcast registers, the collector, and the two 128x64 output
+SRAMs side by side with the output stage. The binner pins are on the west
+edge at the spine's height, the blender pins on the east edge, and the clock,
+reset and scan pins on the south edge near the centre, where they reach the
+spine through the middle channel.
+
+The keep-out (20.088 x 20.250 um) lies against the north edge of the spine,
+4.752 um east of the middle channel and east of the active-edge unit. It
+carries a placement blockage, its rows are cut, and a routing blockage on M1
+to M4 keeps signal routing above M5 there.
+
+10 Clocking
+===========
+
+``clk`` is the only clock. The clock gates are ``ICGx1`` cells behind
+``vr_clock_gate`` with their test enable on ``scan_en``. Before the clock
+tree, timing uses an ideal clock with 28 ps setup and 8 ps hold uncertainty
+and 5% derates on cells and nets, and 10% on the SRAMs, whose views are
+typical only. The lane's clock insertion delay becomes a lane target once
+the lane's tree is built, and the top's tree taps each lane's ``clk`` earlier
+by that delay. The SRAM clock pins hang on the register tree.
+
+Every lane port is registered on both sides. The top's side of each lane
+port is given 60% of the period, for its register and up to 300 um of
+repeated wire, and the lane keeps the rest.
+
+11 Power
+========
+
+Lanes use M1 to M5 for all routing. Their grid has M1 and M2 rails and M5
+straps 2.7 um apart over the whole lane, which are also the lane's supply
+pins. The top joins them with M5 straps at 5.4 um, crosses the lanes with
+M6, joins M6 to M8 with M7 and carries the M8 and M9 mesh. The static drop
+budget of 2% per rail is shared as 1.7% for the top and 0.3% inside a lane.

@@ -24,6 +24,19 @@ name = "shift"
 sdc  = ["flow/constraints/vr_lane.sdc"]
 
 # =============================================================================
+# Lane port budgets
+# =============================================================================
+
+# Every lane port is registered on both sides. The top's register and up to
+# 300 um of repeated wire take 60% of the period, the lane keeps the rest.
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 60]
+output_pct = [0, 60]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10
+
+# =============================================================================
 # Macros of the surrounding top, for the bench
 # =============================================================================
 
