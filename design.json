@@ -1,14 +1,34 @@
 {
   "top": "itapua_vr",
-  "files": ["rtl/common/*.v", "rtl/lane/*.v", "rtl/top/*.v"],
+  "files": [
+    "rtl/common/*.v",
+    "rtl/lane/*.v",
+    "rtl/top/*.v"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "itapua_vr_tb",
-    "files": ["tb/*.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/*.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=basic",
@@ -25,9 +45,25 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/itapua_vr_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_128x64",
+    "vr_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/itapua_vr.mk", "sdc": ["flow/constraints/itapua_vr.sdc"]},
-  "goal": {"figure": "bench_crossings_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/itapua_vr.mk",
+    "sdc": [
+      "flow/constraints/itapua_vr.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_crossings_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -55,3 +55,15 @@ scheme = "synchroniser"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "reset input from outside, two-flop synchronizer"
+
+# =============================================================================
+# Lane partition
+# =============================================================================
+
+# The lane's views come from its own flow. Until the lane is routed they are
+# those of the placed lane, so the top's figures that rest on them are
+# estimates.
+[[macro]]
+name = "vr_lane"
+lef  = "build/vr_lane/abstract/vr_lane.lef"
+lib  = { slow = "build/vr_lane/abstract/vr_lane_ss.lib", fast = "build/vr_lane/abstract/vr_lane_ff.lib" }
