@@ -20,7 +20,8 @@ Module                  Function
 ``vr_reset_ctrl``       Port, logic and per-lane reset registers
 ``vr_input``            ``s_axis`` beat register and ``s_axis_tready``
 ``vr_loader``           Record decode, status flags 0 to 4 and 6, path
-                        valid bits of both banks, tile store writes
+                        valid bits of the loading and resolving tiles,
+                        tile store writes
 ``vr_bank_control``     Swap rule, load bank and tile numbering
 ``vr_tile_store``       Four 256x64 and two 256x32 macros with their input
                         and capture registers
@@ -33,10 +34,11 @@ Module                  Function
                         counters
 ``vr_full_stop``        ``full`` capture, eight-way AND and stop check
 ``vr_tile_status``      Tag, flags and counters of the open tiles
-``vr_collector``        Lane beat slots, round robin and status beat
+``vr_collector``        Lane beat slots, round robin, beat select
+                        register and status beat
 ``vr_output_buffer``    Two 128x64 macros as one 128-beat FIFO, and the
                         tag queue
-``vr_output_stage``     Three-beat prefetch queue and ``m_axis`` registers
+``vr_output_stage``     Four-beat prefetch queue and ``m_axis`` registers
 ======================  ====================================================
 
 Every SRAM sits behind a ``vr_sram_*`` wrapper. Its inputs come from
@@ -59,7 +61,7 @@ Edge queue head to active slot                          2
 Select to ``bc_valid`` (S0 to S11, broadcast register)  13
 Edge read issue to ``bc_valid``                         19
 Swap to tile start on ``bc_valid``                      14
-Lane ``out_valid`` to ``m_axis_tvalid``                 6
+Lane ``out_valid`` to ``m_axis_tvalid``                 7
 ======================================================  =======
 
 The edge setup pipeline has twelve stages, and the broadcast register
@@ -137,9 +139,16 @@ until the cycle after the swap. One beat of the next tile can arrive in
 that first cycle, and it waits in the beat register until the swap.
 
 At the swap the loaded tile receives the next tile number, its tag and flags
-move to the tile status table, and the valid bits of the bank that becomes
-the load bank are cleared. The fetch sends the tile start command in the
-next cycle, unless the broadcast holds it.
+move to the tile status table, and its path valid bits move to the resolve
+side while the load side is cleared. The valid bits follow the tile rather
+than the bank, so neither the fetch nor the duplicate check passes through
+a bank select. The fetch sends the tile start command in the next cycle,
+unless the broadcast holds it.
+
+The fetch clears the valid bit of a path record one cycle after it issues
+the read. The record read is in flight for three cycles, and no new record
+is issued while it is, so the late clear is never seen by the next lowest
+order search.
 
 5 Full-coverage stop
 ====================
@@ -171,22 +180,32 @@ tile.
 =======================
 
 Each lane output lands in one of the lane's two beat slots. The collector
-takes one slot a cycle in round-robin order. A row half 0 is taken only if
-the output buffer has room for two beats and the tag queue for one entry,
-and its half 1 is taken in the next cycle. An end token takes no buffer
-space. After a lane's token the lane is skipped until the status beat is
-written. The status beat is written in the first cycle in which all eight
-tokens are in and no row is half taken.
+works in two stages. In the first, it grants one slot a cycle in round-robin
+order and returns the lane's credit. In the second, a registered one-hot
+select over the 16 slots drives the beat and tag into the output buffer's
+write register, so the wide multiplexer starts at registers. A granted slot
+cannot be refilled before the second stage has read it, because its credit
+leaves the top one cycle after the grant.
+
+A row half 0 is granted only if the output buffer, counting the beat held
+in the select register, has room for two more beats and the tag queue for
+one more entry. Its half 1 is granted in the next cycle, so the two halves
+enter the buffer in consecutive cycles. An end token takes no buffer space.
+After a lane's token the lane is skipped until the status beat is granted.
+The status beat is granted in the first cycle in which all eight tokens are
+in and no row is half taken, and it is written to the buffer one cycle
+later.
 
 A beat counts as stored when its write is at the buffer macro pins, which
 is one cycle before the macro writes it. A read issued in that cycle reaches
 the macro one cycle after the write, so it returns the new beat.
 
-The output stage keeps up to three beats in its queue and reads in flight.
-A read is issued when fewer than three are held, or when a beat moves into
-the ``m_axis`` registers in the same cycle, so a ready blender receives one
-beat a cycle. ``m_axis_tready`` therefore reaches the read request logic of
-the buffer as well as the ``m_axis`` registers.
+The output stage keeps up to four beats in its queue and reads in flight.
+A read is issued when fewer than four are held. The request does not depend
+on ``m_axis_tready``, so the port input reaches only the queue pointers and
+the load enable of the ``m_axis`` registers. Three of the four entries cover
+the read latency and the fourth covers the pop that the request sees one
+cycle late, so a ready blender still receives one beat a cycle.
 
 The status counters are defined as follows.
 

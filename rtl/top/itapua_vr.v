@@ -111,7 +111,6 @@ module itapua_vr (
     .beat_last         (beat_last),
     .beat_taken        (beat_taken),
     .load_blocked_next (load_blocked_next),
-    .load_bank         (load_bank),
     .swap              (swap),
     .load_done         (load_done),
     .valid_clear       (valid_clear),

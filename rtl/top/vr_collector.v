@@ -35,9 +35,13 @@ module vr_collector (
   localparam TAG_HALF  = 141;
   localparam SLOT_END  = 142;
 
-  wire [7:0]             head_valid;
-  wire [8*SLOT_BITS-1:0] head_slot;
-  wire [7:0]             pop;
+  wire [7:0]              head_valid;
+  wire [7:0]              head_end;
+  wire [7:0]              head_half;
+  wire [7:0]              head_full;
+  wire [7:0]              head_pointer;
+  wire [16*SLOT_BITS-1:0] slots;
+  wire [7:0]              grant;
 
   // ===========================================================================
   // Beat slots, two per lane
@@ -55,7 +59,7 @@ module vr_collector (
 
       wire [SLOT_BITS-1:0] arriving = {lane_out_end[index], lane_out_tag[14*index +: 14], lane_out_data[128*index +: 128]};
       wire [1:0]           fill     = lane_out_valid[index] ? (write_pointer ? 2'b10 : 2'b01) : 2'b00;
-      wire [1:0]           drain    = pop[index] ? (read_pointer ? 2'b10 : 2'b01) : 2'b00;
+      wire [1:0]           drain    = grant[index] ? (read_pointer ? 2'b10 : 2'b01) : 2'b00;
 
       vr_clock_gate u_slot_gate (
         .clk       (clk),
@@ -84,14 +88,20 @@ module vr_collector (
           if (lane_out_valid[index]) begin
             write_pointer <= ~write_pointer;
           end
-          if (pop[index]) begin
+          if (grant[index]) begin
             read_pointer <= ~read_pointer;
           end
         end
       end
 
-      assign head_valid[index]                        = read_pointer ? slot_valid[1] : slot_valid[0];
-      assign head_slot[SLOT_BITS*index +: SLOT_BITS]  = read_pointer ? slot1 : slot0;
+      assign head_valid[index]   = read_pointer ? slot_valid[1] : slot_valid[0];
+      assign head_end[index]     = read_pointer ? slot1[SLOT_END] : slot0[SLOT_END];
+      assign head_half[index]    = read_pointer ? slot1[TAG_HALF] : slot0[TAG_HALF];
+      assign head_full[index]    = read_pointer ? slot1[0] : slot0[0];
+      assign head_pointer[index] = read_pointer;
+
+      assign slots[SLOT_BITS*(2*index)     +: SLOT_BITS] = slot0;
+      assign slots[SLOT_BITS*(2*index + 1) +: SLOT_BITS] = slot1;
     end
   endgenerate
 
@@ -102,17 +112,8 @@ module vr_collector (
   reg [7:0] lane_done;
   reg [7:0] token_full;
   reg       row_locked;
-  reg [2:0] lock_lane;
-  reg [2:0] last_grant;
-
-  reg [7:0] head_end;
-
-  always @(*) begin : head_decode
-    integer lane;
-    for (lane = 0; lane < 8; lane = lane + 1) begin
-      head_end[lane] = head_slot[SLOT_BITS*lane + SLOT_END];
-    end
-  end
+  reg [7:0] lock_lane;
+  reg [7:0] after_last;
 
   // A row is started only with room for both halves, and its second half
   // is taken in the next cycle
@@ -120,52 +121,29 @@ module vr_collector (
   wire [7:0] request = row_locked ? 8'd0 : ready;
 
   // Round robin, starting after the last lane granted
-  wire [7:0] request_high = request & (8'hfe << last_grant);
+  wire [7:0] request_high = request & after_last;
   wire [7:0] candidates   = (request_high != 8'd0) ? request_high : request;
   wire [7:0] pick         = candidates & (~candidates + 8'd1);
-  wire [7:0] lock_select  = row_locked ? ((8'd1 << lock_lane) & head_valid) : 8'd0;
-  wire [7:0] grant        = row_locked ? lock_select : pick;
-  wire       granted      = |grant;
 
-  assign pop = grant;
+  assign grant = row_locked ? (lock_lane & head_valid) : pick;
 
-  reg [2:0]           grant_index;
-  reg [SLOT_BITS-1:0] grant_slot;
+  wire granted     = |grant;
+  wire grant_token = |(grant & head_end);
+  wire grant_row   = granted & ~grant_token;
+  wire grant_half  = |(grant & head_half);
 
-  always @(*) begin : grant_mux
+  reg [7:0] grant_above;
+
+  always @(*) begin : above_mask
     integer lane;
-    grant_index = 3'd0;
-    grant_slot  = {SLOT_BITS{1'b0}};
-    for (lane = 0; lane < 8; lane = lane + 1) begin
-      if (grant[lane]) begin
-        grant_index = lane[2:0];
-      end
-      grant_slot = grant_slot | ({SLOT_BITS{grant[lane]}} & head_slot[SLOT_BITS*lane +: SLOT_BITS]);
+    grant_above[0] = 1'b0;
+    for (lane = 1; lane < 8; lane = lane + 1) begin
+      grant_above[lane] = grant_above[lane-1] | grant[lane-1];
     end
   end
 
-  wire grant_token = granted & grant_slot[SLOT_END];
-  wire grant_row   = granted & ~grant_slot[SLOT_END];
-  wire grant_half  = grant_slot[TAG_HALF];
-
   // Status beat once every lane has sent its end token
   wire status_go = (&lane_done) & ~row_locked & room_status;
-
-  assign status_written = status_go;
-
-  wire [127:0] status_data = {16'd0,
-                              status_tile_cycles,
-                              status_broadcast_cycles,
-                              status_edges,
-                              status_tag,
-                              23'd0,
-                              &token_full,
-                              status_flags};
-
-  assign write_valid = grant_row | status_go;
-  assign write_data  = status_go ? status_data : grant_slot[127:0];
-  assign tag_push    = (grant_row & ~grant_half) | status_go;
-  assign tag_value   = status_go ? {1'b1, 13'd0} : {1'b0, grant_slot[140:128]};
 
   // ===========================================================================
   // Collector state
@@ -176,25 +154,23 @@ module vr_collector (
       lane_out_credit <= 8'd0;
       lane_done       <= 8'd0;
       row_locked      <= 1'b0;
-      lock_lane       <= 3'd0;
-      last_grant      <= 3'd7;
-      status_entry    <= 2'd0;
+      lock_lane       <= 8'd0;
+      after_last      <= 8'd0;
     end else begin
       lane_out_credit <= grant;
       if (status_go) begin
-        lane_done   <= 8'd0;
-        status_entry <= status_entry + 2'd1;
+        lane_done <= 8'd0;
       end else if (grant_token) begin
         lane_done <= lane_done | grant;
       end
       if (grant_row & ~grant_half) begin
         row_locked <= 1'b1;
-        lock_lane  <= grant_index;
+        lock_lane  <= grant;
       end else if (grant_row) begin
         row_locked <= 1'b0;
       end
       if (granted & ~row_locked) begin
-        last_grant <= grant_index;
+        after_last <= grant_above;
       end
     end
   end
@@ -202,11 +178,75 @@ module vr_collector (
   always @(posedge clk) begin : token_record
     integer lane;
     for (lane = 0; lane < 8; lane = lane + 1) begin
-      if (grant_token & grant[lane]) begin
-        token_full[lane] <= grant_slot[0];
+      if (grant[lane] & head_end[lane]) begin
+        token_full[lane] <= head_full[lane];
       end
     end
   end
+
+  // ===========================================================================
+  // Beat select register
+  // ===========================================================================
+
+  // The granted slot is read from its register in the next cycle, so the
+  // wide beat mux is driven by a registered one-hot select. The slot cannot
+  // be refilled before then because its credit returns one cycle after the
+  // grant.
+  reg [15:0] beat_select;
+  reg        row_write;
+  reg        row_first;
+  reg        status_write;
+
+  always @(posedge clk) begin : select_register
+    integer lane;
+    if (reset) begin
+      beat_select  <= 16'd0;
+      row_write    <= 1'b0;
+      row_first    <= 1'b0;
+      status_write <= 1'b0;
+      status_entry <= 2'd0;
+    end else begin
+      for (lane = 0; lane < 8; lane = lane + 1) begin
+        beat_select[2*lane]     <= grant_row & grant[lane] & ~head_pointer[lane];
+        beat_select[2*lane + 1] <= grant_row & grant[lane] & head_pointer[lane];
+      end
+      row_write    <= grant_row;
+      row_first    <= grant_row & ~grant_half;
+      status_write <= status_go;
+      if (status_write) begin
+        status_entry <= status_entry + 2'd1;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Beat mux
+  // ===========================================================================
+
+  reg [SLOT_BITS-1:0] beat;
+
+  always @(*) begin : beat_mux
+    integer slot;
+    beat = {SLOT_BITS{1'b0}};
+    for (slot = 0; slot < 16; slot = slot + 1) begin
+      beat = beat | ({SLOT_BITS{beat_select[slot]}} & slots[SLOT_BITS*slot +: SLOT_BITS]);
+    end
+  end
+
+  wire [127:0] status_data = {16'd0,
+                              status_tile_cycles,
+                              status_broadcast_cycles,
+                              status_edges,
+                              status_tag,
+                              23'd0,
+                              &token_full,
+                              status_flags};
+
+  assign status_written = status_write;
+  assign write_valid    = row_write | status_write;
+  assign write_data     = beat[127:0] | ({128{status_write}} & status_data);
+  assign tag_push       = row_first | status_write;
+  assign tag_value      = {status_write, beat[140:128]};
 
   // ===========================================================================
   // Row pairing check
@@ -214,8 +254,8 @@ module vr_collector (
 
   always @(posedge clk) begin
     if (~reset & row_locked) begin
-      assert (granted && grant_half && !grant_slot[SLOT_END])
-        else $error("lane %0d did not follow half 0 of a row with half 1", lock_lane);
+      assert (granted && grant_half && !grant_token)
+        else $error("lane select %b did not follow half 0 of a row with half 1", lock_lane);
     end
   end
 

@@ -14,7 +14,6 @@ module vr_loader (
   output wire         beat_taken,
   output wire         load_blocked_next,
 
-  input  wire         load_bank,
   input  wire         swap,
   output wire         load_done,
 
@@ -63,8 +62,10 @@ module vr_loader (
   reg  [9:0]  path_stored;
   reg  [9:0]  path_remaining;
 
-  reg  [255:0] valid_bank0;
-  reg  [255:0] valid_bank1;
+  reg  [255:0] valid_load;
+  reg  [255:0] valid_resolve;
+  reg          resolve_clear;
+  reg  [7:0]   resolve_clear_order;
 
   // ===========================================================================
   // Beat decode
@@ -88,8 +89,7 @@ module vr_loader (
 
   // Path record
   wire [7:0]   record_order = beat_data[7:0];
-  wire [255:0] load_valid   = load_bank ? valid_bank1 : valid_bank0;
-  wire         duplicate    = load_valid[record_order];
+  wire         duplicate    = valid_load[record_order];
   wire         new_path     = is_path & ~duplicate;
 
   // Edge pair, the pad half of an odd count still counts
@@ -200,23 +200,36 @@ module vr_loader (
   // Path valid bits
   // ===========================================================================
 
-  // The resolving bank becomes the load bank at the swap and is cleared then
-  wire [255:0] set_mask   = new_path ? (256'd1 << record_order) : 256'd0;
-  wire [255:0] clear_mask = valid_clear ? (256'd1 << valid_clear_order) : 256'd0;
+  // The bits follow the tile rather than the bank. At the swap the loaded
+  // bits move to the resolve side, so neither side needs a bank select.
+  // A duplicate record sets a bit that is already set.
+  wire [255:0] set_mask   = is_path ? (256'd1 << record_order) : 256'd0;
+  wire [255:0] clear_mask = resolve_clear ? (256'd1 << resolve_clear_order) : 256'd0;
+
+  // The fetch clear lands one cycle late. The fetch does not issue again
+  // while that record read is in flight, and it is idle at every swap.
+  always @(posedge clk) begin
+    if (reset) begin
+      resolve_clear <= 1'b0;
+    end else begin
+      resolve_clear <= valid_clear;
+    end
+    resolve_clear_order <= valid_clear_order;
+  end
 
   always @(posedge clk) begin
     if (reset) begin
-      valid_bank0 <= 256'd0;
-      valid_bank1 <= 256'd0;
-    end else if (load_bank) begin
-      valid_bank1 <= valid_bank1 | set_mask;
-      valid_bank0 <= swap ? 256'd0 : valid_bank0 & ~clear_mask;
+      valid_load    <= 256'd0;
+      valid_resolve <= 256'd0;
+    end else if (swap) begin
+      valid_load    <= 256'd0;
+      valid_resolve <= valid_load;
     end else begin
-      valid_bank0 <= valid_bank0 | set_mask;
-      valid_bank1 <= swap ? 256'd0 : valid_bank1 & ~clear_mask;
+      valid_load    <= valid_load | set_mask;
+      valid_resolve <= valid_resolve & ~clear_mask;
     end
   end
 
-  assign resolve_valid = load_bank ? valid_bank0 : valid_bank1;
+  assign resolve_valid = valid_resolve;
 
 endmodule

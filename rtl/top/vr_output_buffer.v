@@ -100,9 +100,10 @@ module vr_output_buffer (
   end
 
   // A beat counts as soon as its write is at the macro pins, because a read
-  // issued then reaches the macro one cycle after the write
-  assign room_row       = (beat_count <= 8'd126) & (tag_count <= 7'd63);
-  assign room_status    = (beat_count <= 8'd127) & (tag_count <= 7'd63);
+  // issued then reaches the macro one cycle after the write. Room leaves one
+  // more beat and tag free for the write in the collector's select register.
+  assign room_row       = (beat_count <= 8'd125) & (tag_count <= 7'd62);
+  assign room_status    = (beat_count <= 8'd126) & (tag_count <= 7'd62);
   assign beat_available = (beat_count != 8'd0);
 
   // ===========================================================================

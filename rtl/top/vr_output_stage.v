@@ -24,16 +24,18 @@ module vr_output_stage (
   input  wire         m_axis_tready
 );
 
-  // Three entries cover the three cycles from a read request to its beat in
-  // the queue, so a ready blender gets one beat every cycle
-  localparam DEPTH = 2'd3;
+  // Read requests do not look at m_axis_tready, to keep the port input off
+  // the buffer pointers. Four entries cover the three cycles from a request
+  // to its beat in the queue plus the pop seen one cycle late, so a ready
+  // blender still gets one beat every cycle.
+  localparam DEPTH = 3'd4;
 
   // An entry holds {last, user[15:0], data[127:0]}
-  reg  [144:0] queue_entry [0:2];
+  reg  [144:0] queue_entry [0:3];
   reg  [1:0]   queue_write_pointer;
   reg  [1:0]   queue_read_pointer;
-  reg  [1:0]   queue_count;
-  reg  [1:0]   reserved;
+  reg  [2:0]   queue_count;
+  reg  [2:0]   reserved;
   wire         queue_clk;
 
   wire [15:0]  arriving_user = {1'b0, read_tag[13], read_half, read_tag[12:0]};
@@ -43,11 +45,12 @@ module vr_output_stage (
   // Queue
   // ===========================================================================
 
-  wire load = ~m_axis_tvalid | m_axis_tready;
-  wire pop  = load & (queue_count != 2'd0) & ~ports_closed;
+  wire queue_ready = (queue_count != 3'd0) & ~ports_closed;
+  wire load        = ~m_axis_tvalid | m_axis_tready;
+  wire pop         = load & queue_ready;
 
   // Reserved counts queue entries and reads in flight
-  assign read_request = beat_available & ((reserved != DEPTH) | pop);
+  assign read_request = beat_available & (reserved != DEPTH);
 
   vr_clock_gate u_queue_gate (
     .clk       (clk),
@@ -66,17 +69,17 @@ module vr_output_stage (
     if (reset) begin
       queue_write_pointer <= 2'd0;
       queue_read_pointer  <= 2'd0;
-      queue_count         <= 2'd0;
-      reserved            <= 2'd0;
+      queue_count         <= 3'd0;
+      reserved            <= 3'd0;
     end else begin
       if (read_valid) begin
-        queue_write_pointer <= (queue_write_pointer == 2'd2) ? 2'd0 : queue_write_pointer + 2'd1;
+        queue_write_pointer <= queue_write_pointer + 2'd1;
       end
       if (pop) begin
-        queue_read_pointer <= (queue_read_pointer == 2'd2) ? 2'd0 : queue_read_pointer + 2'd1;
+        queue_read_pointer <= queue_read_pointer + 2'd1;
       end
-      queue_count <= queue_count + {1'b0, read_valid} - {1'b0, pop};
-      reserved    <= reserved + {1'b0, read_request} - {1'b0, pop};
+      queue_count <= queue_count + {2'b0, read_valid} - {2'b0, pop};
+      reserved    <= reserved + {2'b0, read_request} - {2'b0, pop};
     end
   end
 
@@ -92,7 +95,7 @@ module vr_output_stage (
     end else if (ports_closed) begin
       m_axis_tvalid <= 1'b0;
     end else if (load) begin
-      m_axis_tvalid <= (queue_count != 2'd0);
+      m_axis_tvalid <= (queue_count != 3'd0);
       if (pop) begin
         m_axis_tlast <= head[144];
         m_axis_tuser <= head[143:128];
