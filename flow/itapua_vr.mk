@@ -16,8 +16,10 @@ LANE_ABSTRACT := $(LANE_BUILD)/abstract
 LANE_LEF      := $(LANE_ABSTRACT)/vr_lane.lef
 LANE_LIB_SS   := $(LANE_ABSTRACT)/vr_lane_ss.lib
 LANE_LIB_FF   := $(LANE_ABSTRACT)/vr_lane_ff.lib
+LANE_LIB_TT   := $(LANE_ABSTRACT)/vr_lane_tt.lib
 
 LIBS_FF := $(call vt_libs,RVT,FF) $(call vt_libs,LVT,FF) $(call vt_libs,SLVT,FF)
+LIBS_TT := $(call vt_libs,RVT,TT) $(call vt_libs,LVT,TT) $(call vt_libs,SLVT,TT)
 
 # The top's power mesh reaches M8 and M9, which need a resistance of their own
 PLATFORM_RC := $(SET_RC)
@@ -46,7 +48,7 @@ export RTL_SOURCES
 # =============================================================================
 
 # The outline is derived from the lane outline in flow/itapua_vr/outline.tcl.
-# UTILIZATION is the limit that outline.tcl checks the spine against.
+# UTILIZATION is the limit that outline.tcl holds the spine's cells to.
 UTILIZATION  := 0.56
 AREA_GROWTH  := 0.15
 CORE_MARGIN  := 2.16
@@ -56,22 +58,25 @@ TAP_DISTANCE := 25
 # Placement
 # =============================================================================
 
+# The spine is about half full, and at a target density of 0.60 the placer
+# spread the edge setup and broadcast registers over most of its 480 um.
+# 0.72 keeps them a little tighter.
 FLOW_MODE     := func
-PLACE_DENSITY := 0.60
+PLACE_DENSITY := 0.72
 
 # =============================================================================
 # Lane abstract rules
 # =============================================================================
 
 .PHONY: abstract
-abstract: $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF)
+abstract: $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF) $(LANE_LIB_TT)
 
 $(LANE_DB):
 	@echo "itapua_vr.mk: $@ is missing, place the lane first (make DESIGN=vr_lane place)" >&2
 	@exit 1
 
 $(LANE_ABSTRACT)/inputs: $(LANE_DB) FORCE
-	@flow/scripts/stamp.sh $@ "$(LIBS_SS) $(LIBS_FF)" $(LANE_DB) \
+	@flow/scripts/stamp.sh $@ "$(LIBS_SS) $(LIBS_FF) $(LIBS_TT)" $(LANE_DB) \
 	  flow/scripts/abstract.tcl flow/constraints/vr_lane.sdc $(PLATFORM_RC)
 
 # abstract_view CORNER LIBS: the lane's views at one corner, one session each
@@ -90,6 +95,11 @@ $(LANE_LIB_FF): $(LANE_ABSTRACT)/inputs
 	@$(call abstract_view,ff,$(LIBS_FF))
 	@tail -n 1 $(LANE_ABSTRACT)/ff.log
 
+# The typical view serves sign-off's power and typical-corner checks
+$(LANE_LIB_TT): $(LANE_ABSTRACT)/inputs
+	@$(call abstract_view,tt,$(LIBS_TT))
+	@tail -n 1 $(LANE_ABSTRACT)/tt.log
+
 # =============================================================================
 # Elaboration rules
 # =============================================================================
@@ -103,9 +113,9 @@ $(RTL_FILES): $(BUILD_DIR)/synth/rtl_inputs
 
 $(BUILD_DIR)/synth/inputs: $(RTL_FILES)
 
-# The netlist needs only the lane's ports, so a new abstract reruns the top
-# from its floorplan.
-$(BUILD_DIR)/floorplan/$(DESIGN).odb: $(LANE_ABSTRACT)/inputs $(LANE_LIB_FF)
+# Synthesis needs only the lane's ports, but the scan stage reads the lane
+# LEF into the database, so a new abstract reruns the top from there.
+$(BUILD_DIR)/scan/$(DESIGN).odb: $(LANE_ABSTRACT)/inputs $(LANE_LIB_FF)
 
 # pins.tcl sources the macro and keep-out scripts, and every stage reads
 # rc.tcl. The floorplan's own stamp lists none of them.

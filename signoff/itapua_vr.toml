@@ -25,6 +25,18 @@ name = "shift"
 sdc  = ["flow/constraints/itapua_vr.sdc"]
 
 # =============================================================================
+# Port budgets in shift
+# =============================================================================
+
+# In scan shift every port is timed against the 4 ns clock, and the tester's
+# side takes 60% of the period, as the lane's neighbours do in func.
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 60]
+output_pct = [0, 60]
+
+# =============================================================================
 # Macros
 # =============================================================================
 
@@ -66,4 +78,4 @@ reason = "reset input from outside, two-flop synchronizer"
 [[macro]]
 name = "vr_lane"
 lef  = "build/vr_lane/abstract/vr_lane.lef"
-lib  = { slow = "build/vr_lane/abstract/vr_lane_ss.lib", fast = "build/vr_lane/abstract/vr_lane_ff.lib" }
+lib  = { slow = "build/vr_lane/abstract/vr_lane_ss.lib", typical = "build/vr_lane/abstract/vr_lane_tt.lib", fast = "build/vr_lane/abstract/vr_lane_ff.lib" }

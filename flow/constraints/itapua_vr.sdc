@@ -57,13 +57,14 @@ if {![info exists ::flow_test_free] || !$::flow_test_free} {
   # test_mode selects the reset bypass and is 1 only in shift
   set_case_analysis $sdc_test [get_ports test_mode]
 } elseif {$sdc_mode eq "func"} {
-  # test_mode feeds only the reset bypass and the lanes' unused pins, so the
-  # flow holds it at 0 in func too. Otherwise rst_n would reach every reset
-  # through the bypass, a path that exists in shift alone.
-  set_case_analysis 0 [get_ports test_mode]
-  # scan_en stays free for buffering and hold repair, but it is static in
-  # func, so its setup is timed in shift only
-  set_false_path -setup -from [get_ports scan_en]
+  # Both pins are static in func, so the flow times their setup in shift only
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  set bypass_ends [lsearch -all -inline -not -glob \
+    [lmap pin [all_registers -data_pins] {get_full_name $pin}] u_reset_sync.*]
+  # With test_mode free, rst_n also passes the synchronizer bypass to the
+  # registers of the port and logic resets, a path that exists in shift
+  # alone. Only its path into the synchronizer keeps the bound set below.
+  set_false_path -setup -from [get_ports rst_n] -to [get_pins $bypass_ends]
 }
 
 # =============================================================================
@@ -113,9 +114,10 @@ set_output_delay {*}$outside -min 0            [get_ports scan_out*]
 # =============================================================================
 
 if {$sdc_mode eq "func"} {
-  # rst_n may change at any time and enters the two-flop synchronizer, so it
-  # has no hold check, and its wire to the first stage is bounded to one
-  # period so that the synchronizer sees it within a cycle
+  # rst_n may change at any time and enters the two-flop synchronizer. Its
+  # wire to the first stage is bounded to one period, so that the
+  # synchronizer sees every edge within a cycle.
   set_max_delay $sdc_period -ignore_clock_latency -from [get_ports rst_n]
+  # An asynchronous input has no hold check
   set_false_path -hold -from [get_ports rst_n]
 }

@@ -91,3 +91,15 @@ place_pair $buffer_low $buffer_high [on_grid $buffer_x] $buffer_y
 # 14 um, which leaves the lane channels and the strips above and below the
 # SRAMs free of cells.
 cut_rows -halo_width_x 2.16 -halo_width_y 2.16 -row_min_width 14
+
+# The 2.16 um bands along the lane pin edges keep no rows at all, which
+# leaves the lane pins free to reach. cut_rows misses parts of them where
+# the halos of a lane and an SRAM overlap.
+set band_bottom [expr {round(($spine_bottom + 2.16) * $dbu)}]
+set band_top    [expr {round(($spine_top - 2.16) * $dbu)}]
+foreach row [$block getRows] {
+  set bounds [$row getBBox]
+  if {[$bounds yMin] < $band_bottom || [$bounds yMax] > $band_top} {
+    odb::dbRow_destroy $row
+  }
+}

@@ -16,8 +16,8 @@
 #
 # The spine holds a 42.0 um SRAM with 2.16 um below and 3.36 um above it,
 # and beside the keep-out (20 um of the north half) 27.27 um of rows. Its
-# 480.384 x 47.520 = 22,828 um2 less 4,073 um2 of SRAMs and 407 um2 of
-# keep-out leave 18,348 um2, which must hold the top's cells with their
+# 480.384 x 47.520 = 22,828 um2 less 4,073 um2 of SRAMs and 400 um2 of
+# keep-out leave 18,355 um2, which must hold the top's cells with their
 # growth at no more than UTILIZATION.
 
 set channel 10.368

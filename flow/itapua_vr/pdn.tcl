@@ -7,9 +7,9 @@
 # Core grid
 # =============================================================================
 
-# Rails run in the spine rows only. M5 straps follow the lanes' 5.4 um pitch,
-# M6 straps cross the lanes and land on their M5 straps, M7 joins M6 to M8,
-# and M8 and M9 form the mesh under the bumps.
+# Rails run in the spine rows only and rise to M5 straps in the spine and the
+# channels. M6 straps cross the lanes and land on their M5 straps, M7 joins
+# M6 to M8, and M8 and M9 form the mesh under the bumps.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins

@@ -18,7 +18,6 @@ read_db $::env(ABSTRACT_DB)
 source $::env(SET_RC)
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 # =============================================================================
 # Constraints
