@@ -156,7 +156,7 @@ CHECK_DB ?= $(PLACE_DB)
 CHECK_DIR := $(BUILD_DIR)/check
 
 .PHONY: check-floorplan
-check-floorplan:
+check-floorplan: $(CHECK_DB)
 	@mkdir -p $(CHECK_DIR)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl \
 	  | tee $(CHECK_DIR)/floorplan.txt
