@@ -87,16 +87,25 @@ edge is never read in a band above its start band, so the difference lies
 in (-2048, 6144].
 
 The whole setup pipeline holds when its last stage has a command and some
-lane has no credit. The one-cycle loop of ``vr_active_edges`` holds
+lane has no credit. The hold is computed one cycle ahead from the next
+valid bit of the last stage and the next credit counts, and it is
+registered in five copies: one for the band walk and one for each group of
+three stages (S0 to S2, S3 to S5, S6 to S8, S9 to S11). The copies are
+equal in logic and are kept as separate registers in synthesis. The
+one-cycle loop of ``vr_active_edges`` holds
 only the valid and pending vectors, the lowest-pending and lowest-free
 priority selects, and the add and retire updates.
 
 3 Band walk
 ===========
 
-Edges are read one a cycle in stored order into a four-entry queue. A read
-is issued only while the queue entries and the reads in flight are fewer
-than four. The head of the queue is taken while its start band is at most
+Edges are read one a cycle in stored order into a four-entry queue. The
+head entry is a register of its own, loaded together with its start band,
+end band and empty-extent flag, and up to three entries wait behind it. A
+returning edge goes straight to the head when the head is free and nothing
+waits, so the read latency is unchanged. A read is issued only while the
+queue entries and the reads in flight are fewer than four. The head of the
+queue is taken while its start band is at most
 the current band. An empty extent is discarded, and any other edge is added
 to the list in the next cycle unless 24 edges are already active in the
 band, which sets flag 5.
@@ -183,7 +192,9 @@ Each lane output lands in one of the lane's two beat slots. The collector
 works in two stages. In the first, it grants one slot a cycle in round-robin
 order and returns the lane's credit. In the second, a registered one-hot
 select over the 16 slots drives the beat and tag into the output buffer's
-write register, so the wide multiplexer starts at registers. A granted slot
+write register, so the wide multiplexer starts at registers. The select is
+held in five equal copies, one for each 32-bit data slice and one for the
+tag, and synthesis keeps them apart to limit the load on each. A granted slot
 cannot be refilled before the second stage has read it, because its credit
 leaves the top one cycle after the grant.
 
@@ -254,7 +265,7 @@ listed in the following table.
 Instance                                 Count  Enable
 =======================================  =====  ==========================
 ``u_active_edges.u_slot_gate``           1      Edge added to the list
-``u_path_fetch.u_queue_gate``            1      Edge written to the queue
+``u_path_fetch.u_queue_gate``            1      Edge stored behind the head
 ``u_collector.g_lane[n].u_slot_gate``    8      Lane ``out_valid``
 ``u_output_buffer.u_tag_gate``           1      Tag pushed
 ``u_output_stage.u_queue_gate``          1      Buffer read data valid

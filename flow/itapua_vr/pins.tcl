@@ -80,6 +80,36 @@ foreach port $test_ports {
   set x [expr {$x + $test_pitch}]
 }
 
+# =============================================================================
+# Reset synchronizer
+# =============================================================================
+
+# rst_n has one period less the tester's 565 ps to reach the first stage of
+# its synchronizer, and the wire up the channel takes about 130 ps of that.
+# Both stages are fixed in the first row above the channel, so that their
+# loads cannot pull them along the spine.
+set sync_y     [expr {round(($spine_bottom + 2.16) * $dbu)}]
+set sync_x     [expr {round(($channel_x0 + $channel / 2) * $dbu)}]
+set sync_row   {}
+foreach row [$block getRows] {
+  set bounds [$row getBBox]
+  if {[$bounds yMin] == $sync_y && [$bounds xMin] < $sync_x - 5000 && [$bounds xMax] > $sync_x + 5000} {
+    set sync_row $row
+  }
+}
+if {$sync_row eq ""} {
+  error "pins.tcl: no row above the middle channel for the reset synchronizer"
+}
+
+set site_width [[$sync_row getSite] getWidth]
+set row_x0     [[$sync_row getBBox] xMin]
+set x [expr {$row_x0 + $site_width * (($sync_x - $row_x0) / $site_width)}]
+foreach name [lsort [lmap inst [get_cells u_reset_sync.stage*] {get_full_name $inst}]] {
+  place_inst -name $name -origin [list [expr {$x / double($dbu)}] [expr {$sync_y / double($dbu)}]] \
+    -orientation [$sync_row getOrient] -status FIRM
+  set x [expr {$x + [[[$block findInst $name] getMaster] getWidth]}]
+}
+
 set placed [expr {[llength $binner] + [llength $blender] + [llength $test_ports]}]
 if {$placed != [llength [get_ports *]]} {
   error "pins.tcl: $placed of [llength [get_ports *]] ports belong to a pin group"

@@ -200,6 +200,7 @@ module itapua_vr (
   wire [2:0]  running_tile;
   wire        stop;
   wire        stall;
+  wire [3:0]  setup_stall;
   wire [1:0]  band;
   wire        list_clear;
   wire        band_advance;
@@ -280,6 +281,7 @@ module itapua_vr (
   // ===========================================================================
 
   wire        setup_valid;
+  wire        setup_valid_early;
   wire [1:0]  setup_kind;
   wire [1:0]  setup_band;
   wire [2:0]  setup_tile;
@@ -294,31 +296,32 @@ module itapua_vr (
   wire        setup_winding;
 
   vr_edge_setup u_edge_setup (
-    .clk            (clk),
-    .reset          (reset),
-    .stall          (stall),
-    .select_valid   (select_valid),
-    .select_edge    (select_edge),
-    .command_valid  (command_valid),
-    .command_kind   (command_kind),
-    .command_order  (path_order),
-    .command_fill   (path_fill),
-    .command_opaque (path_opaque),
-    .band           (band),
-    .tile           (running_tile),
-    .setup_valid    (setup_valid),
-    .setup_kind     (setup_kind),
-    .setup_band     (setup_band),
-    .setup_tile     (setup_tile),
-    .setup_order    (setup_order),
-    .setup_fill     (setup_fill),
-    .setup_opaque   (setup_opaque),
-    .setup_x        (setup_x),
-    .setup_slope    (setup_slope),
-    .setup_inverse  (setup_inverse),
-    .setup_y0       (setup_y0),
-    .setup_y1       (setup_y1),
-    .setup_winding  (setup_winding)
+    .clk               (clk),
+    .reset             (reset),
+    .stall             (setup_stall),
+    .select_valid      (select_valid),
+    .select_edge       (select_edge),
+    .command_valid     (command_valid),
+    .command_kind      (command_kind),
+    .command_order     (path_order),
+    .command_fill      (path_fill),
+    .command_opaque    (path_opaque),
+    .band              (band),
+    .tile              (running_tile),
+    .setup_valid       (setup_valid),
+    .setup_valid_early (setup_valid_early),
+    .setup_kind        (setup_kind),
+    .setup_band        (setup_band),
+    .setup_tile        (setup_tile),
+    .setup_order       (setup_order),
+    .setup_fill        (setup_fill),
+    .setup_opaque      (setup_opaque),
+    .setup_x           (setup_x),
+    .setup_slope       (setup_slope),
+    .setup_inverse     (setup_inverse),
+    .setup_y0          (setup_y0),
+    .setup_y1          (setup_y1),
+    .setup_winding     (setup_winding)
   );
 
   wire        bc_valid;
@@ -342,41 +345,43 @@ module itapua_vr (
   wire [15:0] broadcast_cycles;
 
   vr_broadcast u_broadcast (
-    .clk              (clk),
-    .reset            (reset),
-    .setup_valid      (setup_valid),
-    .setup_kind       (setup_kind),
-    .setup_band       (setup_band),
-    .setup_tile       (setup_tile),
-    .setup_order      (setup_order),
-    .setup_fill       (setup_fill),
-    .setup_opaque     (setup_opaque),
-    .setup_x          (setup_x),
-    .setup_slope      (setup_slope),
-    .setup_inverse    (setup_inverse),
-    .setup_y0         (setup_y0),
-    .setup_y1         (setup_y1),
-    .setup_winding    (setup_winding),
-    .stall            (stall),
-    .lane_bc_credit   (lane_bc_credit),
-    .bc_valid         (bc_valid),
-    .bc_kind          (bc_kind),
-    .bc_band          (bc_band),
-    .bc_tile          (bc_tile),
-    .bc_order         (bc_order),
-    .bc_fill          (bc_fill),
-    .bc_opaque        (bc_opaque),
-    .bc_x             (bc_x),
-    .bc_slope         (bc_slope),
-    .bc_inverse       (bc_inverse),
-    .bc_y0            (bc_y0),
-    .bc_y1            (bc_y1),
-    .bc_winding       (bc_winding),
-    .tile_start_sent  (tile_start_sent),
-    .tile_end_sent    (tile_end_sent),
-    .sent_entry       (sent_entry),
-    .edge_broadcasts  (edge_broadcasts),
-    .broadcast_cycles (broadcast_cycles)
+    .clk               (clk),
+    .reset             (reset),
+    .setup_valid       (setup_valid),
+    .setup_kind        (setup_kind),
+    .setup_band        (setup_band),
+    .setup_tile        (setup_tile),
+    .setup_order       (setup_order),
+    .setup_fill        (setup_fill),
+    .setup_opaque      (setup_opaque),
+    .setup_x           (setup_x),
+    .setup_slope       (setup_slope),
+    .setup_inverse     (setup_inverse),
+    .setup_y0          (setup_y0),
+    .setup_y1          (setup_y1),
+    .setup_winding     (setup_winding),
+    .setup_valid_early (setup_valid_early),
+    .stall             (stall),
+    .setup_stall       (setup_stall),
+    .lane_bc_credit    (lane_bc_credit),
+    .bc_valid          (bc_valid),
+    .bc_kind           (bc_kind),
+    .bc_band           (bc_band),
+    .bc_tile           (bc_tile),
+    .bc_order          (bc_order),
+    .bc_fill           (bc_fill),
+    .bc_opaque         (bc_opaque),
+    .bc_x              (bc_x),
+    .bc_slope          (bc_slope),
+    .bc_inverse        (bc_inverse),
+    .bc_y0             (bc_y0),
+    .bc_y1             (bc_y1),
+    .bc_winding        (bc_winding),
+    .tile_start_sent   (tile_start_sent),
+    .tile_end_sent     (tile_end_sent),
+    .sent_entry        (sent_entry),
+    .edge_broadcasts   (edge_broadcasts),
+    .broadcast_cycles  (broadcast_cycles)
   );
 
   // ===========================================================================

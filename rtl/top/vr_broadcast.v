@@ -20,7 +20,9 @@ module vr_broadcast (
   input  wire [11:0] setup_y0,
   input  wire [11:0] setup_y1,
   input  wire        setup_winding,
-  output wire        stall,
+  input  wire        setup_valid_early,
+  output reg         stall,
+  output reg  [3:0]  setup_stall,
 
   input  wire [7:0]  lane_bc_credit,
   output reg         bc_valid,
@@ -60,8 +62,6 @@ module vr_broadcast (
 
   wire send = setup_valid & credit_ok;
 
-  assign stall = setup_valid & ~credit_ok;
-
   reg [39:0] credits_next;
   reg        credit_ok_next;
 
@@ -86,6 +86,40 @@ module vr_broadcast (
       credit_ok       <= credit_ok_next;
     end
   end
+
+  // ===========================================================================
+  // Stall registers
+  // ===========================================================================
+
+  // The stall is computed one cycle ahead from the next setup valid and the
+  // next credit state, and registered in five copies to split the enable
+  // fanout. The walk takes one copy and each group of three setup stages
+  // another. The copies must stay separate registers after synthesis.
+  wire setup_valid_next = stall ? setup_valid : setup_valid_early;
+  wire stall_next       = setup_valid_next & ~credit_ok_next;
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (reset) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= stall_next;
+    end
+  end
+
+  genvar group;
+  generate
+    for (group = 0; group < 4; group = group + 1) begin : g_stall
+      (* keep *)
+      always @(posedge clk) begin
+        if (reset) begin
+          setup_stall[group] <= 1'b0;
+        end else begin
+          setup_stall[group] <= stall_next;
+        end
+      end
+    end
+  endgenerate
 
   // ===========================================================================
   // Broadcast registers

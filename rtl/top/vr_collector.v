@@ -185,31 +185,33 @@ module vr_collector (
   end
 
   // ===========================================================================
-  // Beat select register
+  // Beat select registers
   // ===========================================================================
 
   // The granted slot is read from its register in the next cycle, so the
   // wide beat mux is driven by a registered one-hot select. The slot cannot
   // be refilled before then because its credit returns one cycle after the
   // grant.
-  reg [15:0] beat_select;
   reg        row_write;
   reg        row_first;
   reg        status_write;
 
-  always @(posedge clk) begin : select_register
-    integer lane;
+  wire [15:0] select_next;
+
+  generate
+    for (index = 0; index < 8; index = index + 1) begin : g_select
+      assign select_next[2*index]     = grant_row & grant[index] & ~head_pointer[index];
+      assign select_next[2*index + 1] = grant_row & grant[index] & head_pointer[index];
+    end
+  endgenerate
+
+  always @(posedge clk) begin
     if (reset) begin
-      beat_select  <= 16'd0;
       row_write    <= 1'b0;
       row_first    <= 1'b0;
       status_write <= 1'b0;
       status_entry <= 2'd0;
     end else begin
-      for (lane = 0; lane < 8; lane = lane + 1) begin
-        beat_select[2*lane]     <= grant_row & grant[lane] & ~head_pointer[lane];
-        beat_select[2*lane + 1] <= grant_row & grant[lane] & head_pointer[lane];
-      end
       row_write    <= grant_row;
       row_first    <= grant_row & ~grant_half;
       status_write <= status_go;
@@ -223,15 +225,45 @@ module vr_collector (
   // Beat mux
   // ===========================================================================
 
-  reg [SLOT_BITS-1:0] beat;
+  // The select is held in one copy per 32-bit data slice and one for the
+  // tag bits that are written, each next to the logic it drives. The copies are kept apart in
+  // synthesis because one register cannot reach all 143 bits of every slot
+  // along the spine in time.
+  localparam integer SLICES    = 5;
+  localparam integer BEAT_BITS = 141;
 
-  always @(*) begin : beat_mux
-    integer slot;
-    beat = {SLOT_BITS{1'b0}};
-    for (slot = 0; slot < 16; slot = slot + 1) begin
-      beat = beat | ({SLOT_BITS{beat_select[slot]}} & slots[SLOT_BITS*slot +: SLOT_BITS]);
+  wire [BEAT_BITS-1:0] beat;
+
+  genvar slice;
+  generate
+    for (slice = 0; slice < SLICES; slice = slice + 1) begin : g_slice
+      localparam integer LOW   = 32 * slice;
+      localparam integer WIDTH = (slice == SLICES - 1) ? BEAT_BITS - LOW : 32;
+
+      reg [15:0] slice_select;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (reset) begin
+          slice_select <= 16'd0;
+        end else begin
+          slice_select <= select_next;
+        end
+      end
+
+      reg [WIDTH-1:0] slice_beat;
+
+      always @(*) begin : slice_mux
+        integer slot;
+        slice_beat = {WIDTH{1'b0}};
+        for (slot = 0; slot < 16; slot = slot + 1) begin
+          slice_beat = slice_beat | ({WIDTH{slice_select[slot]}} & slots[SLOT_BITS*slot + LOW +: WIDTH]);
+        end
+      end
+
+      assign beat[LOW +: WIDTH] = slice_beat;
     end
-  end
+  endgenerate
 
   wire [127:0] status_data = {16'd0,
                               status_tile_cycles,

@@ -6,7 +6,7 @@
 module vr_edge_setup (
   input  wire        clk,
   input  wire        reset,
-  input  wire        stall,
+  input  wire [3:0]  stall,
 
   input  wire        select_valid,
   input  wire [63:0] select_edge,
@@ -19,6 +19,7 @@ module vr_edge_setup (
   input  wire [2:0]  tile,
 
   output wire        setup_valid,
+  output wire        setup_valid_early,
   output wire [1:0]  setup_kind,
   output wire [1:0]  setup_band,
   output wire [2:0]  setup_tile,
@@ -36,7 +37,15 @@ module vr_edge_setup (
   localparam KIND_EDGE = 2'd0;
   localparam LAST      = 11;
 
-  wire advance = ~stall;
+  // Stage s advances on stall copy s / 3
+  wire [LAST:0] advance;
+
+  genvar stage_index;
+  generate
+    for (stage_index = 0; stage_index <= LAST; stage_index = stage_index + 1) begin : g_advance
+      assign advance[stage_index] = ~stall[stage_index / 3];
+    end
+  endgenerate
 
   // ===========================================================================
   // Fields carried through every stage
@@ -56,11 +65,16 @@ module vr_edge_setup (
   reg          stage_small   [1:LAST];
   reg [23:0]   stage_x       [3:LAST];
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : valid_shift
+    integer stage;
     if (reset) begin
       stage_valid <= {(LAST+1){1'b0}};
-    end else if (advance) begin
-      stage_valid <= {stage_valid[LAST-1:0], select_valid | command_valid};
+    end else begin
+      for (stage = 0; stage <= LAST; stage = stage + 1) begin
+        if (advance[stage]) begin
+          stage_valid[stage] <= (stage == 0) ? (select_valid | command_valid) : stage_valid[stage-1];
+        end
+      end
     end
   end
 
@@ -71,7 +85,7 @@ module vr_edge_setup (
   reg [63:0] edge_0;
 
   always @(posedge clk) begin
-    if (advance) begin
+    if (advance[0]) begin
       edge_0 <= select_edge;
     end
   end
@@ -109,7 +123,7 @@ module vr_edge_setup (
   reg  [20:0] triple_1;
 
   always @(posedge clk) begin
-    if (advance) begin
+    if (advance[1]) begin
       x0_1             <= x0_0;
       distance_1       <= distance_0;
       negated_1        <= negated_0;
@@ -167,7 +181,7 @@ module vr_edge_setup (
   reg [31:0] product_carry_2;
 
   always @(posedge clk) begin
-    if (advance) begin
+    if (advance[2]) begin
       product_sum_2   <= level6_a[31:0];
       product_carry_2 <= level6_a[63:32];
     end
@@ -207,7 +221,7 @@ module vr_edge_setup (
     for (step = 2; step <= LAST; step = step + 1) begin : g_divide
       vr_inverse_step u_step (
         .clk           (clk),
-        .advance       (advance),
+        .advance       (advance[step]),
         .remainder_in  (divide_remainder[19*(step-2) +: 19]),
         .divisor_in    (divide_divisor[19*(step-2) +: 19]),
         .triple_in     (divide_triple[21*(step-2) +: 21]),
@@ -226,21 +240,29 @@ module vr_edge_setup (
 
   always @(posedge clk) begin : pipeline
     integer stage;
-    if (advance) begin
-      stage_kind[0]    <= select_valid ? KIND_EDGE : command_kind;
-      stage_band[0]    <= band;
-      stage_tile[0]    <= tile;
-      stage_order[0]   <= command_order;
-      stage_fill[0]    <= command_fill;
-      stage_opaque[0]  <= command_opaque;
+    if (advance[0]) begin
+      stage_kind[0]   <= select_valid ? KIND_EDGE : command_kind;
+      stage_band[0]   <= band;
+      stage_tile[0]   <= tile;
+      stage_order[0]  <= command_order;
+      stage_fill[0]   <= command_fill;
+      stage_opaque[0] <= command_opaque;
+    end
+
+    if (advance[1]) begin
       stage_slope[1]   <= slope_0;
       stage_winding[1] <= winding_0;
       stage_y0[1]      <= y0_0;
       stage_y1[1]      <= y1_0;
       stage_small[1]   <= small_0;
-      stage_x[3]       <= product_total[31:8];
+    end
 
-      for (stage = 1; stage <= LAST; stage = stage + 1) begin
+    if (advance[3]) begin
+      stage_x[3] <= product_total[31:8];
+    end
+
+    for (stage = 1; stage <= LAST; stage = stage + 1) begin
+      if (advance[stage]) begin
         stage_kind[stage]   <= stage_kind[stage-1];
         stage_band[stage]   <= stage_band[stage-1];
         stage_tile[stage]   <= stage_tile[stage-1];
@@ -248,16 +270,20 @@ module vr_edge_setup (
         stage_fill[stage]   <= stage_fill[stage-1];
         stage_opaque[stage] <= stage_opaque[stage-1];
       end
+    end
 
-      for (stage = 2; stage <= LAST; stage = stage + 1) begin
+    for (stage = 2; stage <= LAST; stage = stage + 1) begin
+      if (advance[stage]) begin
         stage_slope[stage]   <= stage_slope[stage-1];
         stage_winding[stage] <= stage_winding[stage-1];
         stage_y0[stage]      <= stage_y0[stage-1];
         stage_y1[stage]      <= stage_y1[stage-1];
         stage_small[stage]   <= stage_small[stage-1];
       end
+    end
 
-      for (stage = 4; stage <= LAST; stage = stage + 1) begin
+    for (stage = 4; stage <= LAST; stage = stage + 1) begin
+      if (advance[stage]) begin
         stage_x[stage] <= stage_x[stage-1];
       end
     end
@@ -267,18 +293,19 @@ module vr_edge_setup (
   // Output
   // ===========================================================================
 
-  assign setup_valid   = stage_valid[LAST];
-  assign setup_kind    = stage_kind[LAST];
-  assign setup_band    = stage_band[LAST];
-  assign setup_tile    = stage_tile[LAST];
-  assign setup_order   = stage_order[LAST];
-  assign setup_fill    = stage_fill[LAST];
-  assign setup_opaque  = stage_opaque[LAST];
-  assign setup_x       = stage_x[LAST];
-  assign setup_slope   = stage_slope[LAST];
-  assign setup_inverse = stage_small[LAST] ? 20'hfffff : divide_quotient[20*(LAST-1) +: 20];
-  assign setup_y0      = stage_y0[LAST];
-  assign setup_y1      = stage_y1[LAST];
-  assign setup_winding = stage_winding[LAST];
+  assign setup_valid       = stage_valid[LAST];
+  assign setup_valid_early = stage_valid[LAST-1];
+  assign setup_kind        = stage_kind[LAST];
+  assign setup_band        = stage_band[LAST];
+  assign setup_tile        = stage_tile[LAST];
+  assign setup_order       = stage_order[LAST];
+  assign setup_fill        = stage_fill[LAST];
+  assign setup_opaque      = stage_opaque[LAST];
+  assign setup_x           = stage_x[LAST];
+  assign setup_slope       = stage_slope[LAST];
+  assign setup_inverse     = stage_small[LAST] ? 20'hfffff : divide_quotient[20*(LAST-1) +: 20];
+  assign setup_y0          = stage_y0[LAST];
+  assign setup_y1          = stage_y1[LAST];
+  assign setup_winding     = stage_winding[LAST];
 
 endmodule

@@ -138,27 +138,43 @@ module vr_path_fetch (
   // Edge prefetch queue
   // ===========================================================================
 
-  reg  [63:0] queue_edge [0:3];
+  // The head entry is a register of its own so that the band compare, the
+  // take and the read request start from flops. At most three entries wait
+  // behind it, and an entry waits only while the head is valid.
+  reg  [63:0] queue_edge [0:2];
   reg  [1:0]  queue_write_pointer;
   reg  [1:0]  queue_read_pointer;
+  reg  [1:0]  queue_waiting;
   reg  [2:0]  queue_count;
   wire        queue_clk;
 
+  reg  [63:0] head;
+  reg         head_valid;
+  reg  [2:0]  head_start_band;
+  reg  [2:0]  head_end_band;
+  reg         head_end_aligned;
+  reg         head_no_extent;
+
   // Reads still in flight at a flush carry the previous epoch and are dropped
-  wire        queue_push = edge_return_valid & (edge_return_tag == epoch) & path_active;
-  wire [63:0] head       = queue_edge[queue_read_pointer];
-  wire        head_valid = (queue_count != 3'd0);
+  wire queue_push = edge_return_valid & (edge_return_tag == epoch) & path_active;
 
   // Head decode
-  wire [13:0] head_ys       = head[29:16];
-  wire [13:0] head_ye       = head[43:30];
-  wire [2:0]  head_end_band = head_ye[13:11] - {2'd0, (head_ye[10:0] == 11'd0)};
-  wire        head_in_band  = (head_ys[13:11] <= {1'b0, band});
-  wire        head_empty    = (head_ye <= head_ys) | (head_ye <= {1'b0, band, 11'd0});
-  wire        head_take     = in_walk & path_active & head_valid & head_in_band;
+  wire head_in_band = (head_start_band <= {1'b0, band});
+  wire head_empty   = head_no_extent | (head_end_band < {1'b0, band}) | ((head_end_band == {1'b0, band}) & head_end_aligned);
+  wire head_take    = in_walk & path_active & head_valid & head_in_band;
 
   // Last band the edge covers, clamped so that band 3 retires every edge
-  wire [1:0]  head_last     = (head_end_band > 3'd3) ? 2'd3 : head_end_band[1:0];
+  wire [2:0] head_final_band = head_end_band - {2'd0, head_end_aligned};
+  wire [1:0] head_last       = (head_final_band > 3'd3) ? 2'd3 : head_final_band[1:0];
+
+  // Head refill
+  wire        head_open    = ~head_valid | head_take;
+  wire        queue_pop    = head_open & (queue_waiting != 2'd0);
+  wire        queue_store  = queue_push & ~(head_open & (queue_waiting == 2'd0));
+  wire [63:0] head_next    = (queue_waiting != 2'd0) ? queue_edge[queue_read_pointer] : edge_return_data;
+  wire        head_loaded  = head_open & ((queue_waiting != 2'd0) | queue_push);
+  wire [13:0] head_next_ys = head_next[29:16];
+  wire [13:0] head_next_ye = head_next[43:30];
 
   // Band end
   wire reads_finished = (cursor == path_end) & ~head_valid & (edge_reads_pending == 2'd0);
@@ -179,13 +195,13 @@ module vr_path_fetch (
 
   vr_clock_gate u_queue_gate (
     .clk       (clk),
-    .enable    (queue_push | reset),
+    .enable    (queue_store | reset),
     .scan_en   (scan_en),
     .gated_clk (queue_clk)
   );
 
   always @(posedge queue_clk) begin
-    if (queue_push) begin
+    if (queue_store) begin
       queue_edge[queue_write_pointer] <= edge_return_data;
     end
   end
@@ -194,15 +210,31 @@ module vr_path_fetch (
     if (reset | flush) begin
       queue_write_pointer <= 2'd0;
       queue_read_pointer  <= 2'd0;
+      queue_waiting       <= 2'd0;
       queue_count         <= 3'd0;
+      head_valid          <= 1'b0;
     end else begin
-      if (queue_push) begin
-        queue_write_pointer <= queue_write_pointer + 2'd1;
+      if (queue_store) begin
+        queue_write_pointer <= (queue_write_pointer == 2'd2) ? 2'd0 : queue_write_pointer + 2'd1;
       end
-      if (head_take) begin
-        queue_read_pointer <= queue_read_pointer + 2'd1;
+      if (queue_pop) begin
+        queue_read_pointer <= (queue_read_pointer == 2'd2) ? 2'd0 : queue_read_pointer + 2'd1;
       end
-      queue_count <= queue_count + {2'd0, queue_push} - {2'd0, head_take};
+      queue_waiting <= queue_waiting + {1'b0, queue_store} - {1'b0, queue_pop};
+      queue_count   <= queue_count + {2'd0, queue_push} - {2'd0, head_take};
+      if (head_open) begin
+        head_valid <= head_loaded;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (head_loaded) begin
+      head             <= head_next;
+      head_start_band  <= head_next_ys[13:11];
+      head_end_band    <= head_next_ye[13:11];
+      head_end_aligned <= (head_next_ye[10:0] == 11'd0);
+      head_no_extent   <= (head_next_ye <= head_next_ys);
     end
   end
 
