@@ -435,7 +435,8 @@ stage, its latency and its stalls.
 The planned sizes of 26,000 cells per lane and 16,000 cells in the top were
 estimates made before the first synthesis. ``PIXELS_PER_CROSSING`` moves the
 lane's size most, so the lane was synthesized at each usable value. The
-results are given in the following table (run lane-synth-1).
+results are given in the following table (run lane-synth-1; the top's
+figure is from run top-place-2).
 
 =======================  ================  ===================
 PIXELS_PER_CROSSING      Lane cells        Note
@@ -460,12 +461,12 @@ Level                  Synthesized cells  Main contents
                                           visibility, two 256-bit row slots and
                                           the crossing, scatter and resolve
                                           pipelines
-``itapua_vr`` (own)    53,767             9,766 flip-flops: 24 active-edge
+``itapua_vr`` (own)    52,909             10,007 flip-flops: 24 active-edge
                                           slots of 64 bits, the 12-stage edge
                                           setup, 16 collector beat slots, the
                                           256 x 2 path valid bits and the tag
                                           FIFO
-Block                  454,847            8 lanes, the top and 8 SRAMs
+Block                  453,989            8 lanes, the top and 8 SRAMs
 =====================  =================  ======================================
 
 The synthesis maps adders as parallel-prefix trees, which costs about 15% of

@@ -1,6 +1,6 @@
-=====================================
+=========================================
 lane-place-1: lane placed at 941 ps
-=====================================
+=========================================
 
 .. image:: lane-place-1.png
 

@@ -1,6 +1,6 @@
-=====================================
+=========================================
 lane-synth-1: synthesis and sizing
-=====================================
+=========================================
 
 The lane was synthesized at the SS corner with flip-flops in RVT and logic in
 RVT and LVT. Two adder mappings were tried on the same RTL and placed. With

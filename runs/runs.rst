@@ -1,20 +1,23 @@
-=====================================
+=========================================
 itapua-vr runs
-=====================================
+=========================================
 
 Each run that decided something is listed in the following table, newest
-last. Slack is at SS with an ideal clock unless stated. Hold is at FF.
-Overflow and DRC count need routing, so they are blank until a run reaches
-it.
+last. Slack is at SS with an ideal clock. Hold is at FF. Overflow and DRC
+count need routing, so no run has them yet.
 
-==============  =========  =========  ===========  ======  ========  =====  ===========  ========
-Run             Level      Stage      WNS (ps)     TNS     Hold      Ovfl   DRC          Commit
-==============  =========  =========  ===========  ======  ========  =====  ===========  ========
-lane-synth-1    vr_lane    synthesis  -931 (1)     n/a     n/a       n/a    n/a          294ca29
-lane-place-1    vr_lane    placement  -16.8        -120.7  not run   n/a    n/a          294ca29
-==============  =========  =========  ===========  ======  ========  =====  ===========  ========
+==============  ===========  ===========  ==========  ==========  =========  ======  =====  =========
+Run             Level        Stage        WNS (ps)    TNS (ps)    Hold       Ovfl    DRC    Commit
+==============  ===========  ===========  ==========  ==========  =========  ======  =====  =========
+lane-synth-1    vr_lane      synthesis    -931 (1)    n/a         n/a        n/a     n/a    294ca29
+lane-place-1    vr_lane      placement    -16.8       -120.7      not run    n/a     n/a    294ca29
+top-place-1     itapua_vr    placement    -479.5      -630,849    not run    n/a     n/a    c229ea2
+top-place-2     itapua_vr    placement    -31.4       -2,566      not run    n/a     n/a    ea4d312
+==============  ===========  ===========  ==========  ==========  =========  ======  =====  =========
 
 (1) The placed slack of the netlist with the kit's adder cells, which was
 not kept (see lane-synth-1).
 
-Areas: lane-place-1 has 7,066 um2 of cells in a 14,753 um2 core.
+Areas: lane-place-1 has 7,066 um2 of cells in a 14,753 um2 core. The top's
+die is 484.704 x 324.000 um (157,044 um2), with 134,101 um2 of lanes, SRAMs
+and cells in its core in top-place-2.

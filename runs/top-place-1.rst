@@ -1,6 +1,6 @@
-=====================================
+=========================================
 top-place-1: first placement of the top
-=====================================
+=========================================
 
 .. image:: top-place-1.png
 

@@ -16,8 +16,8 @@ The placed lane (run lane-place-1).
 
 The design is not signed off. The RTL, the reference model and the
 self-checking testbench are complete, both levels are synthesized at full
-size, and the lane is placed at 941 ps on its own floorplan. The top is
-floorplanned and placed on the designed floorplan with the lane's abstract.
+size, and both levels are placed at 941 ps on their designed floorplans,
+within 47 ps of the period at SS (the top with the placed lane's abstract).
 The clock trees, scan chains, routing, GDS and a full sign-off run have not
 been done yet.
 
@@ -32,14 +32,14 @@ Targets against measured results are given below. Each figure names its run
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants, c7dca09 | met |
 | Coverage | 90% lines and branches | 100% lines, 99.1% branches | signoff coverage, c7dca09 | met |
 | Lane cells | 26,000 (estimate) | 50,135 synthesized | lane-synth-1, 294ca29 | estimate corrected |
-| Top cells | 16,000 (estimate), bound 48,000 | 53,767 synthesized | lane-synth-1, 294ca29 | open |
+| Top cells | 16,000 (estimate), bound 48,000 | 52,909 synthesized | top-place-2, ea4d312 | open |
 | Lane placed WNS at SS | within about -47 ps | -16.8 ps | lane-place-1, 294ca29 | met |
-| Top placed WNS at SS | within about -47 ps | see runs | top-place-1 | open |
+| Top placed WNS at SS | within about -47 ps | -31.4 ps (lanes by their placed abstract, estimate) | top-place-2, ea4d312 | met |
 | Lane utilization | 56% | 47.9% placed, 55.1% with the 15% growth allowance | lane-place-1, 294ca29 | on target |
-| Outline | 3:2 | 484.704 x 324.000 um (1.496) | top-place-1 | met |
-| Channels | at most 12 um | 10.368 um | top-place-1 | met |
-| Keep-out | 20 x 20 um, north half | 20.088 x 20.250 um, blockages on M1 to M4 | top-place-1 | met |
-| Vt mix | SLVT at most 35%, RVT at least 30% | lane 84.1% RVT, 0% SLVT (placed) | lane-place-1, 294ca29 | not final |
+| Outline | 3:2 | 484.704 x 324.000 um (1.496) | top-place-2, ea4d312 | met |
+| Channels | at most 12 um | 10.368 um | top-place-2, ea4d312 | met |
+| Keep-out | 20 x 20 um, north half, no cells, no routing below M5 | 20.088 x 20.250 um, no cells, routing blockages on M1 to M4 | top-place-2, ea4d312 | met |
+| Vt mix | SLVT at most 35%, RVT at least 30% | lane 84.1% RVT, 0% SLVT; top 97.4% RVT, 0% SLVT (placed) | lane-place-1, top-place-2 | not final |
 | Hold at FF, IR drop, DRC, LVS, routing | sign-off | not run | | open |
 
 ## Layout of the repository
@@ -89,7 +89,10 @@ inputs changes.
 
 ## Open items
 
-- The top's own synthesized cells (53,767) exceed the sign-off bound of
+- The placement-stage drop estimates (lane 2.32 mV against 1.9 mV, top
+  14.7 mV against 10.7 mV, at 10% input activity) exceed the shares of the
+  2% budget; sign-off's drop check with the workload's activity has not run.
+- The top's own synthesized cells (52,909) exceed the sign-off bound of
   1.5 times the locked 32,000.
 - Clock trees, scan chain stitching with lockup latches, routing, GDS, the
   full sign-off run, flat timing across the hierarchy and the project's own
