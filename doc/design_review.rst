@@ -82,13 +82,15 @@ The findings of both reviews are listed in the following table.
      - serious
      - Drop split 1.7% top and 0.3% lane; denser mesh and bumps over the
        SRAM pairs.
-     - Full sign-off run (not yet run)
+     - Placement estimates over budget (lane-place-1, top-place-1);
+       sign-off drop check not yet run
    * - R10
      - The timing budget assumed 60 ps clock to output instead of about
        110 ps, so stages start 55 ps short.
      - moderate
      - Register-to-register budget of about 700 ps and 25 gate levels.
-     - Placed timing at SS with scan flip-flops
+     - Placed timing at SS with scan flip-flops: lane -16.8 ps
+       (lane-place-1), top -31.4 ps (top-place-2)
    * - R11
      - The lanes' clock insertion delay is missing from the clock plan, so
        every boundary pair needs hold buffers.
