@@ -189,8 +189,8 @@ ci-layout:
 	$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane place ci-flow check-floorplan
 	signoff run signoff/vr_lane.toml --early build/vr_lane/place/vr_lane_global.odb \
 	  --out build/signoff/early_vr_lane
-	$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr abstract floorplan
+	$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr abstract pdn
 	$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr check-floorplan \
-	  CHECK_DB=build/itapua_vr/floorplan/itapua_vr.odb
+	  CHECK_DB=build/itapua_vr/pdn/itapua_vr.odb
 	signoff run signoff/itapua_vr.toml --early build/itapua_vr/synth/itapua_vr.v \
 	  --out build/signoff/early_itapua_vr

@@ -58,9 +58,9 @@ proc place_pair {west east x y} {
   expr {$east_x + [macro_width $east]}
 }
 
-# The loader takes the first 40 um of the spine beside the binner pins. A gap
-# of 18.576 um leaves 14 um of rows between pairs once the 2.16 um halos are
-# cut out.
+# The input stage and loader have the first 40 um of the spine, beside the
+# binner pins. A gap of 18.576 um leaves 14 um of rows between pairs once the
+# 2.16 um halos are cut out.
 set loader_width 40.176
 set pair_gap     18.576
 set edge_y       [expr {$spine_bottom + 2.16}]

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # pins.tcl
-# Top pins by interface and die edge
+# Top pins, macros and reset synchronizer placement
 # -----------------------------------------------------------------------------
 
 # Lanes, SRAMs, the keep-out and the routing layers are set here rather than
@@ -80,6 +80,11 @@ foreach port $test_ports {
   set x [expr {$x + $test_pitch}]
 }
 
+set placed [expr {[llength $binner] + [llength $blender] + [llength $test_ports]}]
+if {$placed != [llength [get_ports *]]} {
+  error "pins.tcl: $placed of [llength [get_ports *]] ports belong to a pin group"
+}
+
 # =============================================================================
 # Reset synchronizer
 # =============================================================================
@@ -90,10 +95,11 @@ foreach port $test_ports {
 # loads cannot pull them along the spine.
 set sync_y     [expr {round(($spine_bottom + 2.16) * $dbu)}]
 set sync_x     [expr {round(($channel_x0 + $channel / 2) * $dbu)}]
+set reach      [expr {round(5.0 * $dbu)}]
 set sync_row   {}
 foreach row [$block getRows] {
   set bounds [$row getBBox]
-  if {[$bounds yMin] == $sync_y && [$bounds xMin] < $sync_x - 5000 && [$bounds xMax] > $sync_x + 5000} {
+  if {[$bounds yMin] == $sync_y && [$bounds xMin] < $sync_x - $reach && [$bounds xMax] > $sync_x + $reach} {
     set sync_row $row
   }
 }
@@ -101,16 +107,16 @@ if {$sync_row eq ""} {
   error "pins.tcl: no row above the middle channel for the reset synchronizer"
 }
 
+set stages [lsort [lmap inst [get_cells u_reset_sync.stage*] {get_full_name $inst}]]
+if {[llength $stages] != 2} {
+  error "pins.tcl: the reset synchronizer has [llength $stages] stages"
+}
+
 set site_width [[$sync_row getSite] getWidth]
 set row_x0     [[$sync_row getBBox] xMin]
 set x [expr {$row_x0 + $site_width * (($sync_x - $row_x0) / $site_width)}]
-foreach name [lsort [lmap inst [get_cells u_reset_sync.stage*] {get_full_name $inst}]] {
+foreach name $stages {
   place_inst -name $name -origin [list [expr {$x / double($dbu)}] [expr {$sync_y / double($dbu)}]] \
     -orientation [$sync_row getOrient] -status FIRM
   set x [expr {$x + [[[$block findInst $name] getMaster] getWidth]}]
-}
-
-set placed [expr {[llength $binner] + [llength $blender] + [llength $test_ports]}]
-if {$placed != [llength [get_ports *]]} {
-  error "pins.tcl: $placed of [llength [get_ports *]] ports belong to a pin group"
 }
