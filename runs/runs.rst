@@ -3,7 +3,8 @@ itapua-vr runs
 =========================================
 
 Each run that decided something is listed in the following table, newest
-last. Slack is at SS with an ideal clock. Hold is at FF. Overflow and DRC
+last. Slack is at SS with an ideal clock. Hold is at FF with an ideal clock,
+before hold repair. Overflow and DRC
 count need routing, so no run has them yet.
 
 ==============  ===========  ===========  ==========  ==========  =========  ======  =====  =========
@@ -13,6 +14,7 @@ lane-synth-1    vr_lane      synthesis    -931 (1)    n/a         n/a        n/a
 lane-place-1    vr_lane      placement    -16.8       -120.7      not run    n/a     n/a    294ca29
 top-place-1     itapua_vr    placement    -479.5      -630,849    not run    n/a     n/a    c229ea2
 top-place-2     itapua_vr    placement    -31.4       -2,566      not run    n/a     n/a    ea4d312
+top-place-3     itapua_vr    placement    -12.4       -146.6      -10.0      n/a     n/a    45f6bbb
 ==============  ===========  ===========  ==========  ==========  =========  ======  =====  =========
 
 (1) The placed slack of the netlist with the kit's adder cells, which was

@@ -8,9 +8,9 @@ of each path, front to back, sixteen pixels a beat. It is built on ASAP7 at
 1.0625 GHz (941 ps at SS) as a top level, `itapua_vr`, with eight hardened
 lane partitions, `vr_lane`, and eight SRAM macros.
 
-![Placed lane](runs/lane-place-1.png)
+![Placed top](runs/top-place-3.png)
 
-The placed lane (run lane-place-1).
+The placed top, with the eight lanes as their abstracts (run top-place-3).
 
 ## Status
 
@@ -34,12 +34,13 @@ Targets against measured results are given below. Each figure names its run
 | Lane cells | 26,000 (estimate) | 50,135 synthesized | lane-synth-1, 294ca29 | estimate corrected |
 | Top cells | 16,000 (estimate), bound 48,000 | 52,909 synthesized | top-place-2, ea4d312 | open |
 | Lane placed WNS at SS | within about -47 ps | -16.8 ps | lane-place-1, 294ca29 | met |
-| Top placed WNS at SS | within about -47 ps | -31.4 ps (lanes by their placed abstract, estimate) | top-place-2, ea4d312 | met |
+| Top placed WNS at SS | within about -47 ps | -12.4 ps, TNS -146.6 ps (lanes by their placed abstract, estimate) | top-place-3, 45f6bbb | met |
+| Top hold at FF | met with 8 ps uncertainty | -10.0 ps before hold repair (SRAM inputs) | top-place-3, 45f6bbb | open |
 | Lane utilization | 56% | 47.9% placed, 55.1% with the 15% growth allowance | lane-place-1, 294ca29 | on target |
-| Outline | 3:2 | 484.704 x 324.000 um (1.496) | top-place-2, ea4d312 | met |
-| Channels | at most 12 um | 10.368 um | top-place-2, ea4d312 | met |
-| Keep-out | 20 x 20 um, north half, no cells, no routing below M5 | 20.088 x 20.250 um, no cells, routing blockages on M1 to M4 | top-place-2, ea4d312 | met |
-| Vt mix | SLVT at most 35%, RVT at least 30% | lane 84.1% RVT, 0% SLVT; top 97.4% RVT, 0% SLVT (placed) | lane-place-1, top-place-2 | not final |
+| Outline | 3:2 | 484.704 x 324.000 um (1.496) | top-place-3, 45f6bbb | met |
+| Channels | at most 12 um | 10.368 um | top-place-3, 45f6bbb | met |
+| Keep-out | 20 x 20 um, north half, no cells, no routing below M5 | 20.088 x 20.250 um, no cells, routing blockages on M1 to M4 | top-place-3, 45f6bbb | met |
+| Vt mix | SLVT at most 35%, RVT at least 30% | lane 84.1% RVT, 0% SLVT; top 97.4% RVT, 0% SLVT (placed) | lane-place-1, top-place-3 | not final |
 | Hold at FF, IR drop, DRC, LVS, routing | sign-off | not run | | open |
 
 ## Layout of the repository
