@@ -9,7 +9,7 @@ SHELL       := /bin/bash
 .SUFFIXES:
 
 DESIGN      ?= vr_lane
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 BUILD_DIR   ?= build/$(DESIGN)
 
 YOSYS    ?= yosys
@@ -25,6 +25,9 @@ export LIBS_SS SYNTH_FLOP_LIB SYNTH_LOGIC_LIBS MACRO_LEFS MACRO_LIBS DONT_USE SL
 export CLOCK_PERIOD RTL_FILES BLACK_BOXES SYNTH_PARAMETERS
 export UTILIZATION AREA_GROWTH ASPECT_RATIO CORE_MARGIN TAP_DISTANCE
 export FLOW_MODE PLACE_DENSITY
+export LIBS_FF LIBS_TT MACRO_LIBS_SS MACRO_LIBS_FF
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
+export ROUTING_LAYERS ROUTING_ADJUSTMENTS FILL_CELLS
 
 export LEVEL_DIR := flow/$(DESIGN)
 export SDC_FILE  := flow/constraints/$(DESIGN).sdc
@@ -41,9 +44,15 @@ GLOBAL_DB     := $(BUILD_DIR)/place/$(DESIGN)_global.odb
 PLACE_DB      := $(BUILD_DIR)/place/$(DESIGN).odb
 PLACE_IMAGE   := $(BUILD_DIR)/place/$(DESIGN).png
 CI_RESULT     := $(BUILD_DIR)/ci/checks.txt
+CTS_DB        := $(BUILD_DIR)/cts/$(DESIGN).odb
+GRT_DB        := $(BUILD_DIR)/grt/$(DESIGN).odb
+ROUTE_DB      := $(BUILD_DIR)/route/$(DESIGN).odb
+FINAL_DB      := $(BUILD_DIR)/final/$(DESIGN).odb
+FINAL_GDS     := $(BUILD_DIR)/final/$(DESIGN).gds
+FINAL_IMAGE   := $(BUILD_DIR)/final/$(DESIGN).png
 
-.PHONY: all synth scan floorplan pdn place_global place ci-flow clean
-all: place ci-flow
+.PHONY: all synth scan floorplan pdn place_global place ci-flow cts grt route final clean
+all: final
 synth: $(SYNTH_NETLIST)
 scan: $(SCAN_DB)
 floorplan: $(FLOORPLAN_DB)
@@ -51,6 +60,10 @@ pdn: $(PDN_DB)
 place_global: $(GLOBAL_DB)
 place: $(PLACE_DB) $(PLACE_IMAGE)
 ci-flow: $(CI_RESULT)
+cts: $(CTS_DB)
+grt: $(GRT_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB) $(FINAL_GDS) $(FINAL_IMAGE)
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -87,10 +100,22 @@ $(BUILD_DIR)/place/global_inputs: $(BUILD_DIR)/pdn/inputs FORCE
 	@$(call stamp,,$< flow/scripts/global_place.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
 
 $(BUILD_DIR)/place/inputs: $(BUILD_DIR)/place/global_inputs FORCE
-	@$(call stamp,,$< flow/scripts/place.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
+	@$(call stamp,,$< flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
 
 $(BUILD_DIR)/place/image_inputs: $(BUILD_DIR)/place/inputs FORCE
 	@$(call stamp,,$< flow/scripts/layout_image.py)
+
+$(BUILD_DIR)/cts/inputs: $(BUILD_DIR)/place/inputs FORCE
+	@$(call stamp,$(LIBS_FF) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF),$< flow/scripts/cts.tcl $(wildcard $(LEVEL_DIR)/cts.tcl) $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
+
+$(BUILD_DIR)/grt/inputs: $(BUILD_DIR)/cts/inputs FORCE
+	@$(call stamp,,$< flow/scripts/grt.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
+
+$(BUILD_DIR)/route/inputs: $(BUILD_DIR)/grt/inputs FORCE
+	@$(call stamp,,$< flow/scripts/route.tcl $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
+
+$(BUILD_DIR)/final/inputs: $(BUILD_DIR)/route/inputs FORCE
+	@$(call stamp,$(CELL_GDS) $(KLAYOUT_TECH) $(GDS_FILES),$< flow/scripts/final.tcl flow/scripts/gds.py flow/scripts/layout_image.py $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
 
 $(BUILD_DIR)/ci/inputs: $(BUILD_DIR)/place/global_inputs FORCE
 	@$(call stamp,,$< flow/scripts/ci_check.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
@@ -132,6 +157,35 @@ $(PLACE_IMAGE): $(BUILD_DIR)/place/image_inputs $(PLACE_DB)
 	  -rd layout=$(BUILD_DIR)/place/$(DESIGN).def -rd image=$@ \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	  > $(BUILD_DIR)/place/layout_image.log 2>&1 || { cat $(BUILD_DIR)/place/layout_image.log; exit 1; }
+
+# From the clock tree on, the stages load both repair corners
+$(CTS_DB): $(BUILD_DIR)/cts/inputs $(PLACE_DB)
+	$(call timed,cts,cts) env FLOW_CORNERS="$(REPAIR_CORNERS)" $(call openroad,cts,cts)
+	@grep -A2 -E "^(Before|After) repair" $(BUILD_DIR)/cts/cts.log
+
+$(GRT_DB): $(BUILD_DIR)/grt/inputs $(CTS_DB)
+	$(call timed,grt,grt) env FLOW_CORNERS="$(REPAIR_CORNERS)" $(call openroad,grt,grt)
+	@grep -A3 -E "^Global route, (before|after)" $(BUILD_DIR)/grt/grt.log
+
+$(ROUTE_DB): $(BUILD_DIR)/route/inputs $(GRT_DB)
+	$(call timed,route,route) env FLOW_CORNERS="$(REPAIR_CORNERS)" $(call openroad,route,route)
+	@grep -E "DRT-0199|Number of violations" $(BUILD_DIR)/route/route.log | tail -n 2
+
+$(FINAL_DB): $(BUILD_DIR)/final/inputs $(ROUTE_DB)
+	$(call timed,final,final) env FLOW_CORNERS="$(REPAIR_CORNERS)" $(call openroad,final,final)
+
+$(FINAL_GDS): $(BUILD_DIR)/final/inputs $(FINAL_DB)
+	$(KLAYOUT) -zz -r flow/scripts/gds.py -rd design=$(DESIGN) -rd def=$(BUILD_DIR)/final/$(DESIGN).def \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))" -rd gds_files="$(abspath $(GDS_FILES))" \
+	  -rd tech=$(KLAYOUT_TECH) -rd out=$@ -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	  > $(BUILD_DIR)/final/gds.log 2>&1 || { cat $(BUILD_DIR)/final/gds.log; exit 1; }
+	@tail -n 1 $(BUILD_DIR)/final/gds.log
+
+$(FINAL_IMAGE): $(BUILD_DIR)/final/inputs $(FINAL_DB)
+	$(KLAYOUT) -zz -r flow/scripts/layout_image.py \
+	  -rd layout=$(BUILD_DIR)/final/$(DESIGN).def -rd image=$@ \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  > $(BUILD_DIR)/final/layout_image.log 2>&1 || { cat $(BUILD_DIR)/final/layout_image.log; exit 1; }
 
 # The checks of CI run in a session for each mode, on the globally placed
 # database. Both modes run before the result is judged.
@@ -183,7 +237,7 @@ ci:
 ci-function:
 	signoff run signoff/itapua_vr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/ci_itapua_vr
-	signoff run signoff/vr_lane.toml --only lock,design,bench -j 4 --out build/signoff/ci_vr_lane
+	signoff run signoff/vr_lane.toml --only lock,design,bench,coverage -j 4 --out build/signoff/ci_vr_lane
 
 ci-layout:
 	$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane place ci-flow check-floorplan
@@ -194,3 +248,9 @@ ci-layout:
 	  CHECK_DB=build/itapua_vr/pdn/itapua_vr.odb
 	signoff run signoff/itapua_vr.toml --early build/itapua_vr/synth/itapua_vr.v \
 	  --out build/signoff/early_itapua_vr
+
+# =============================================================================
+# Own checks
+# =============================================================================
+
+include checks/own_checks.mk

@@ -154,3 +154,62 @@ The ``reset_mid`` run also resets the design while the ``workload`` case has
 every lane's front end stalled behind a full command queue, with
 ``m_axis_tready`` held low, and then runs ``rules``. A crossing left in a lane
 pipeline by the reset would add to the first row of every lane.
+
+4 Checks beyond sign-off
+========================
+
+4.1 Four-state simulation
+-------------------------
+
+``make check-xprop`` simulates the RTL in Icarus Verilog with every register
+and memory unknown at the start. ``rst_n`` is held low for the minimum length
+of 8 cycles given in section 6 of the specification and then released, the
+inputs are held idle for 32 cycles, and the ``basic`` case is sent with the
+blender ready two cycles in three. From the rise of ``rst_n`` to the end of
+the run, ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
+``m_axis_tuser``, ``scan_out`` and the control outputs of the eight lanes must
+be 0 or 1 in every cycle, ``m_axis_tdata`` must be known while
+``m_axis_tvalid`` is high, and every tile must leave. The lane is then
+simulated alone with the same reset and is sent the broadcast commands that
+lane 0 received, including the unknown bits of unused fields. ``bc_credit``,
+``out_valid``, ``out_end``, ``full``, ``full_tile`` and ``scan_out`` must be
+known in every cycle, and ``out_tag`` and ``out_data`` while ``out_valid`` is
+high. A failed RTL assertion also fails the check. The kit's clock gate is
+replaced by a four-state model, because Icarus does not accept the kit's
+Verilog for it. ``make check-xprop-broken`` removes the reset of
+``m_axis_tlast`` in a copy of the top and that of the lane's output credit
+counter in a copy of the lane, and both runs must fail.
+
+The check covers the functional mode with one case and one reset at power-on.
+Icarus takes the false branch of an ``if`` on an unknown condition, which can
+hide an unknown value behind a branch.
+
+4.2 Vt mix and leakage
+----------------------
+
+``make DESIGN=LEVEL check-vt`` reads a level's database (``VT_STAGE=final``
+by default, ``route`` before leakage recovery) with the kit's TT Liberty
+views at 0.7 V and 25 C, and for the top also the SRAM views and the lane's
+typical view. Standard cells are counted by their suffix (``_R``, ``_L``,
+``_SL``), and taps, fillers and decaps are left out. The check fails when
+SLVT is above 35% or RVT below 30% of the counted cells, when a cell has no
+suffix or view, or when the leakage of cells and macros does not add up to
+the design's total. The figures are the cells' Liberty leakage with default
+state probabilities, because leakage needs no activity. Macros are reported
+separately. The lane's typical view carries no leakage, and the SRAM figures
+rest on typical-only views and are estimates. ``make DESIGN=LEVEL
+check-vt-broken`` swaps 40% of a copy's cells to SLVT, and the copy must fail.
+
+4.3 Static drop over both levels
+--------------------------------
+
+``make check-drop`` reads the sign-off reports of the top and the lane, takes
+the worst drop of VDD and of VSS from each level's IR check, and adds the two
+levels for each rail. It fails when a sum is above 2% of the supply, or when
+a report, the IR check or a rail's figure is missing or could not be
+measured. The shares of 1.7% and 0.3% add up to exactly 2%, so a sum above
+2% means that one level has missed its share by more than the other level's
+margin. Worst points are added even where they lie apart, so the sum is
+pessimistic. ``make check-drop-broken`` writes made-up reports, and the
+good pair must pass while the pairs with too high a drop, a missing rail and
+an unmeasured rail must fail.

@@ -21,6 +21,7 @@ CELL_LEFS   := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
                $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 SET_RC      := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
 
 SITE        := asap7sc7p5t
 TAP_CELL    := TAPCELL_ASAP7_75t_R
@@ -41,6 +42,11 @@ vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
           $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
 
 LIBS_SS := $(call vt_libs,RVT,SS) $(call vt_libs,LVT,SS) $(call vt_libs,SLVT,SS)
+LIBS_FF := $(call vt_libs,RVT,FF) $(call vt_libs,LVT,FF) $(call vt_libs,SLVT,FF)
+LIBS_TT := $(call vt_libs,RVT,TT) $(call vt_libs,LVT,TT) $(call vt_libs,SLVT,TT)
+
+# From the clock tree on, each stage repairs the slow and fast corners at once
+REPAIR_CORNERS := ss ff
 
 # Flip-flops and clock gates come from RVT only, logic from RVT and LVT.
 SYNTH_FLOP_LIB   := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
@@ -63,3 +69,24 @@ SRAM_LIBS        := $(LIB_DIR)/fakeram_256x64.lib \
 DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* \
               *DF*_ASAP7_75t_L *DF*_ASAP7_75t_SL
 SLVT_CELLS := *_ASAP7_75t_SL
+
+# =============================================================================
+# Clock tree, routing and layout
+# =============================================================================
+
+# LVT clock buffers; clusters kept small for the 60 ps clock-pin slew at TT
+CTS_ROOT_BUFFER      := BUFx12_ASAP7_75t_L
+CTS_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_CLUSTER_SIZE     := 16
+CTS_CLUSTER_DIAMETER := 40
+
+# Margins of the flow's repair above sign-off: flat timing reads hold inside
+# a block a few ps worse than the block alone
+SETUP_MARGIN := 10
+HOLD_MARGIN  := 12
+
+FILL_CELLS   := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

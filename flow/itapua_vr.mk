@@ -11,15 +11,12 @@
 # routed, its timing model has an ideal clock and estimated wires, so every
 # figure of the top that rests on it is an estimate.
 LANE_BUILD    := build/vr_lane
-LANE_DB       := $(LANE_BUILD)/place/vr_lane.odb
-LANE_ABSTRACT := $(LANE_BUILD)/abstract
+LANE_DB       ?= $(LANE_BUILD)/final/vr_lane.odb
+LANE_ABSTRACT ?= $(LANE_BUILD)/abstract
 LANE_LEF      := $(LANE_ABSTRACT)/vr_lane.lef
 LANE_LIB_SS   := $(LANE_ABSTRACT)/vr_lane_ss.lib
 LANE_LIB_FF   := $(LANE_ABSTRACT)/vr_lane_ff.lib
 LANE_LIB_TT   := $(LANE_ABSTRACT)/vr_lane_tt.lib
-
-LIBS_FF := $(call vt_libs,RVT,FF) $(call vt_libs,LVT,FF) $(call vt_libs,SLVT,FF)
-LIBS_TT := $(call vt_libs,RVT,TT) $(call vt_libs,LVT,TT) $(call vt_libs,SLVT,TT)
 
 # The top's power mesh reaches M8 and M9, which need a resistance of their own
 PLATFORM_RC := $(SET_RC)
@@ -39,6 +36,8 @@ RTL_FILES        := $(BUILD_DIR)/synth/$(DESIGN)_rtl.v
 BLACK_BOXES      :=
 MACRO_LEFS       := $(SRAM_LEFS) $(LANE_LEF)
 MACRO_LIBS       := $(SRAM_LIBS) $(LANE_LIB_SS)
+MACRO_LIBS_SS    := $(SRAM_LIBS) $(LANE_LIB_SS)
+MACRO_LIBS_FF    := $(SRAM_LIBS) $(LANE_LIB_FF)
 SYNTH_PARAMETERS :=
 
 export RTL_SOURCES
@@ -76,11 +75,11 @@ $(LANE_DB):
 	@exit 1
 
 $(LANE_ABSTRACT)/inputs: $(LANE_DB) FORCE
-	@flow/scripts/stamp.sh $@ "$(LIBS_SS) $(LIBS_FF) $(LIBS_TT)" $(LANE_DB) \
+	@flow/scripts/stamp.sh $@ "$(LIBS_SS) $(LIBS_FF) $(LIBS_TT) $(RCX_RULES)" $(LANE_DB) \
 	  flow/scripts/abstract.tcl flow/constraints/vr_lane.sdc $(PLATFORM_RC)
 
 # abstract_view CORNER LIBS: the lane's views at one corner, one session each
-abstract_view = SET_RC=$(PLATFORM_RC) ABSTRACT_BLOCK=vr_lane ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(2)" \
+abstract_view = SET_RC=$(PLATFORM_RC) RCX_RULES=$(RCX_RULES) ABSTRACT_BLOCK=vr_lane ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(2)" \
   ABSTRACT_DB=$(LANE_DB) ABSTRACT_SDC=flow/constraints/vr_lane.sdc ABSTRACT_DIR=$(LANE_ABSTRACT) \
   $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/scripts/abstract.tcl \
   > $(LANE_ABSTRACT)/$(1).log 2>&1 || { tail -n 30 $(LANE_ABSTRACT)/$(1).log; exit 1; }
@@ -123,3 +122,13 @@ $(BUILD_DIR)/floorplan/level_inputs: FORCE
 	@flow/scripts/stamp.sh $@ "" flow/itapua_vr/macros.tcl flow/itapua_vr/keepout.tcl flow/itapua_vr/rc.tcl
 
 $(BUILD_DIR)/floorplan/$(DESIGN).odb: $(BUILD_DIR)/floorplan/level_inputs
+
+# =============================================================================
+# Routing and layout
+# =============================================================================
+
+# Signals on M2 to M7 over the lanes' M5; M8 and M9 carry the supply mesh
+ROUTING_LAYERS      := M2-M7
+ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+GDS_FILES           := $(CELL_GDS) $(LANE_BUILD)/final/vr_lane.gds
+GDS_ALLOW_EMPTY     := fake.*

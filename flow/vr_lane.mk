@@ -12,6 +12,8 @@ RTL_FILES        ?= rtl/common/vr_clock_gate.v $(sort $(wildcard rtl/lane/*.v))
 BLACK_BOXES      :=
 MACRO_LEFS       :=
 MACRO_LIBS       :=
+MACRO_LIBS_SS    :=
+MACRO_LIBS_FF    :=
 SYNTH_PARAMETERS ?=
 
 # =============================================================================
@@ -38,3 +40,13 @@ TAP_DISTANCE := 25
 
 FLOW_MODE     := func
 PLACE_DENSITY := 0.65
+
+# =============================================================================
+# Routing and layout
+# =============================================================================
+
+# The lane routes on M2 to M5; the top owns M6 and up.
+ROUTING_LAYERS      := M2-M5
+ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.2
+GDS_FILES           := $(CELL_GDS)
+GDS_ALLOW_EMPTY     :=

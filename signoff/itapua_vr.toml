@@ -68,14 +68,27 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "reset input from outside, two-flop synchronizer"
 
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the synchronizer, and the tester holds rst_n high while it shifts"
+
+# Each top chain passes a lane chain between two latches that open on the
+# low phase, so that the lane's clock may arrive late or early by up to half
+# a period without a hold miss.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches at the crossings between top and lane scan chains"
+
 # =============================================================================
 # Lane partition
 # =============================================================================
 
-# The lane's views come from its own flow. Until the lane is routed they are
-# those of the placed lane, so the top's figures that rest on them are
-# estimates.
+# The lane's views are written from its routed database, one corner a session
 [[macro]]
 name = "vr_lane"
 lef  = "build/vr_lane/abstract/vr_lane.lef"
+gds  = "build/vr_lane/final/vr_lane.gds"
 lib  = { slow = "build/vr_lane/abstract/vr_lane_ss.lib", typical = "build/vr_lane/abstract/vr_lane_tt.lib", fast = "build/vr_lane/abstract/vr_lane_ff.lib" }

@@ -19,6 +19,16 @@ source $::env(SET_RC)
 
 set block [ord::get_db_block]
 
+# A routed block is extracted and timed with its clock tree; a placed one
+# has estimated wires and an ideal clock
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
 # =============================================================================
 # Constraints
 # =============================================================================
@@ -41,8 +51,9 @@ puts -nonewline $sdc_file $model_text
 close $sdc_file
 
 # Scan pins stay free, so that the model carries their arcs for both modes
-set ::SIGNOFF_MODE   func
-set ::flow_test_free 1
+set ::SIGNOFF_MODE     func
+set ::flow_test_free   1
+set ::clock_tree_built $routed
 read_sdc $model_sdc
 
 if {[llength [get_ports -quiet clk]] != 1 || [llength [all_clocks]] != 1} {
@@ -53,9 +64,15 @@ if {[llength [get_ports -quiet clk]] != 1 || [llength [all_clocks]] != 1} {
 # Timing model
 # =============================================================================
 
-# The clock is ideal until the block has its tree, and the source latency
-# stays out of the model
-estimate_parasitics -placement
+# The source latency stays out of the model. With the tree built, the clock
+# pin's arcs carry the insertion delay (min and max clock tree path), which
+# the top's tree builder taps earlier.
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model \
@@ -73,7 +90,7 @@ puts [format "%s %s: WNS %.1f ps, %d ports" $block_name $corner \
 # The block routes on every layer up to its top one, which a placed database
 # does not show yet, so each of those layers is blocked over the whole
 # outline before the abstract is written.
-if {[info exists ::env(ABSTRACT_LEF)]} {
+if {[info exists ::env(ABSTRACT_LEF)] && !$routed} {
   set die [$block getDieArea]
   set tech [ord::get_db_tech]
   foreach layer_name $::env(ABSTRACT_LAYERS) {
@@ -84,5 +101,7 @@ if {[info exists ::env(ABSTRACT_LEF)]} {
     odb::dbObstruction_create $block $layer \
       [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
+}
+if {[info exists ::env(ABSTRACT_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
 }
