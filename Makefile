@@ -241,6 +241,7 @@ ci-function:
 
 ci-layout:
 	$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane place ci-flow check-floorplan
+	$(MAKE) --no-print-directory check-scan-lane check-scan-broken SCAN_LANE_DB=build/vr_lane/place/vr_lane.odb
 	signoff run signoff/vr_lane.toml --early build/vr_lane/place/vr_lane_global.odb \
 	  --out build/signoff/early_vr_lane
 	$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr abstract pdn
@@ -254,3 +255,5 @@ ci-layout:
 # =============================================================================
 
 include checks/own_checks.mk
+include checks/scan/scan.mk
+include checks/timing/timing.mk

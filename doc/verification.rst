@@ -213,3 +213,64 @@ margin. Worst points are added even where they lie apart, so the sum is
 pessimistic. ``make check-drop-broken`` writes made-up reports, and the
 good pair must pass while the pairs with too high a drop, a missing rail and
 an unmeasured rail must fail.
+
+4.4 Scan shift at gate level
+----------------------------
+
+The scan chains of each level are checked by a shift simulation of the gate
+netlist (``checks/scan/scan_sim.sh``, run by ``make check-scan-lane`` and
+``make check-scan-top``). Verilator simulates the netlist with ``scan_en``,
+``test_mode`` and ``rst_n`` held at 1 on a 4 ns clock, with cell models built
+by Yosys from the kit's typical Liberty views. Each ``scan_in`` carries its
+own pattern, a 16-bit marker with the chain index followed by pseudo-random
+bits, for 256 cycles more than the longest chain. A chain passes when its
+``scan_out`` returns the pattern after exactly as many clocks as the chain
+has flip-flops, inverted when that number is odd, because the SDFH flip-flop
+has only an inverting output. Lockup latches add no cycle. The lengths are
+read from the chain file that the stitching step writes, and a top chain
+adds the lane chain that it runs through. ``make check-scan-broken`` cuts
+lane chain 0, shortens chain 1 and lengthens chain 2 by two flip-flops in a
+copy of the netlist, and passes only when the check fails on exactly those
+chains. The simulation is two-state and without delays, so shift timing is
+left to the sign-off's shift mode, and capture is not exercised.
+
+4.5 Flat timing across the hierarchy
+------------------------------------
+
+Sign-off times the top with each lane as its Liberty view, so it judges
+neither the paths inside a lane nor the clock skew between lane and top
+registers. ``make flat-timing`` reads the final netlists of the top and lane
+sign-off runs and links the top with its eight lane instances as netlists.
+It reads the top's SPEF once and the lane's SPEF once for each instance
+(``read_spef -path u_laneN``). OpenSTA then times the whole design with the
+top's constraints at SS and FF, in func and shift, one session each. For each
+run the summary gives the worst setup and hold slack of all paths and of the
+paths through a lane input (top to lane) or a lane output (lane to top), the
+violating endpoints of each and the five worst crossing paths. The check
+passes when no run has a negative slack and every lane driver with a net has
+parasitics. A missing file, a SPEF of another design, a link without exactly
+eight lanes, a register without a clock edge or a crash stops it with exit
+status 2. The kit's clock gate passes no rising edge in OpenSTA while its SE
+pin is held at 1, so SE is set to don't-care before the constraints are read,
+because the registers behind every clock gate would otherwise go untimed in
+shift. The port delays count from the mean arrival over all flat registers,
+lanes included, where sign-off counts the top's own registers only; this
+affects port paths alone. ``make flat-timing-broken`` removes the lane SPEF
+from one copy and cuts it to 1000 nets in another, and both must fail.
+
+4.6 Clock tree report
+---------------------
+
+``make DESIGN=LEVEL clock-report`` reads the level's clock-tree database
+with the func constraints and the clock propagated. Each session loads one
+corner's Liberty (SS, FF, TT), and wires are estimated from placement unless
+a SPEF is given. The report gives the rising-edge arrival at the register
+clock pins, midway between early and late, from the tree's first cell: the
+minimum, maximum and mean insertion delay and the skew. Clock gates are not
+counted as sinks. For the top it also lists each SRAM and lane clock pin,
+adds the lane's mean insertion at the same corner from the lane's report, and
+gives the effective arrival at the lane registers against the mean arrival at
+the top's own registers. The report stops on a missing input or lane row, or
+when register clock pins hang on the ``clk`` port net (no tree).
+``make DESIGN=LEVEL clock-report-broken`` runs it on the placed database,
+which must be refused.

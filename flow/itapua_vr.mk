@@ -7,12 +7,15 @@
 # Lane abstract
 # =============================================================================
 
-# The top is built against the views of the placed lane. Until the lane is
-# routed, its timing model has an ideal clock and estimated wires, so every
-# figure of the top that rests on it is an estimate.
+# The top is built against the views of the lane after its clock tree, so
+# that it can start while the lane routes: the tree's insertion delay is in
+# the model, the wires are estimated. Sign-off and flat timing read the
+# lane's hand-off views (LANE_VIEWS), written from the routed lane, with
+# the LEF that the top was built with.
 LANE_BUILD    := build/vr_lane
-LANE_DB       ?= $(LANE_BUILD)/final/vr_lane.odb
+LANE_DB       ?= $(LANE_BUILD)/cts/vr_lane.odb
 LANE_ABSTRACT ?= $(LANE_BUILD)/abstract
+LANE_VIEWS    := $(LANE_BUILD)/views
 LANE_LEF      := $(LANE_ABSTRACT)/vr_lane.lef
 LANE_LIB_SS   := $(LANE_ABSTRACT)/vr_lane_ss.lib
 LANE_LIB_FF   := $(LANE_ABSTRACT)/vr_lane_ff.lib
@@ -71,8 +74,14 @@ PLACE_DENSITY := 0.72
 abstract: $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF) $(LANE_LIB_TT)
 
 $(LANE_DB):
-	@echo "itapua_vr.mk: $@ is missing, place the lane first (make DESIGN=vr_lane place)" >&2
+	@echo "itapua_vr.mk: $@ is missing, build the lane first (make DESIGN=vr_lane)" >&2
 	@exit 1
+
+# Hand-off views of the routed lane, one corner a session
+.PHONY: lane-views
+lane-views:
+	$(MAKE) --no-print-directory DESIGN=itapua_vr LANE_DB=$(LANE_BUILD)/final/vr_lane.odb \
+	  LANE_ABSTRACT=$(LANE_VIEWS) abstract
 
 $(LANE_ABSTRACT)/inputs: $(LANE_DB) FORCE
 	@flow/scripts/stamp.sh $@ "$(LIBS_SS) $(LIBS_FF) $(LIBS_TT) $(RCX_RULES)" $(LANE_DB) \

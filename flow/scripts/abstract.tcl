@@ -19,12 +19,20 @@ source $::env(SET_RC)
 
 set block [ord::get_db_block]
 
-# A routed block is extracted and timed with its clock tree; a placed one
-# has estimated wires and an ideal clock
+# A routed block is extracted. A block with its clock tree is timed with a
+# propagated clock, so that the clock pin's arcs carry the insertion delay
+# (min and max clock tree path) that the top's tree builder taps earlier.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
     set routed 1
+    break
+  }
+}
+set tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree_built 1
     break
   }
 }
@@ -53,7 +61,7 @@ close $sdc_file
 # Scan pins stay free, so that the model carries their arcs for both modes
 set ::SIGNOFF_MODE     func
 set ::flow_test_free   1
-set ::clock_tree_built $routed
+set ::clock_tree_built $tree_built
 read_sdc $model_sdc
 
 if {[llength [get_ports -quiet clk]] != 1 || [llength [all_clocks]] != 1} {
@@ -64,13 +72,12 @@ if {[llength [get_ports -quiet clk]] != 1 || [llength [all_clocks]] != 1} {
 # Timing model
 # =============================================================================
 
-# The source latency stays out of the model. With the tree built, the clock
-# pin's arcs carry the insertion delay (min and max clock tree path), which
-# the top's tree builder taps earlier.
+# The source latency stays out of the model
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]

@@ -52,6 +52,7 @@ global_connect
 
 estimate_parasitics -placement
 detailed_placement
+write_db $out_dir/${design}_tree.odb
 
 # =============================================================================
 # Repair with the propagated clock

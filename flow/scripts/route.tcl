@@ -15,11 +15,8 @@ if {![grt::have_routes]} {
   error "route.tcl: $design has no global routes"
 }
 
-lassign [split $::env(ROUTING_LAYERS) -] bottom top
 detailed_route \
   -output_drc $out_dir/drc.rpt \
-  -bottom_routing_layer $bottom \
-  -top_routing_layer $top \
   -droute_end_iter 64 \
   -verbose 1
 

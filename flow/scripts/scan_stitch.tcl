@@ -88,7 +88,10 @@ proc scan::drop_tie_if_unused {net} {
     return
   }
   set drv [scan::driver $net]
-  if {$drv ne "NULL" && [scan::is_tie [$drv getInst]]} {
+  if {$drv ne "NULL" && ![scan::is_tie [$drv getInst]]} {
+    return
+  }
+  if {$drv ne "NULL"} {
     odb::dbInst_destroy [$drv getInst]
   }
   odb::dbNet_destroy $net
@@ -242,6 +245,29 @@ proc scan::port_out {name chain_net} {
     set net [odb::dbNet_create $block $name]
     $bterm connect $net
   }
+
+  # Buffer removal leaves the RTL's constants on one net with several ports
+  # and loads: this port gets a net of its own, named after it. A net that
+  # bears the port's name is renamed first, since write_verilog would write
+  # it as the port.
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 1} {
+    $bterm disconnect
+    set shared $net
+    set namesake [$block findNet $name]
+    if {$namesake ne "NULL"} {
+      $namesake rename scan_constant_[incr scan::serial]
+    }
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+    scan::drop_tie_if_unused $shared
+  }
+
   set drv [scan::driver $net]
   if {$drv ne "NULL" && [scan::is_buffer [$drv getInst]]} {
     set a [[$drv getInst] findITerm A]
@@ -404,6 +430,17 @@ if {$left_tied > 0} {
 }
 if {$tie_net ne "NULL"} {
   scan::drop_tie_if_unused $tie_net
+}
+
+# Each scan port has a net of its own, driven or read by one buffer
+foreach bterm [$scan::block getBTerms] {
+  if {![string match scan_* [$bterm getName]] || [$bterm getName] eq "scan_en"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+    error "scan_stitch.tcl: port [$bterm getName] does not have one net with one buffer"
+  }
 }
 
 set chain_file [open $::env(BUILD_DIR)/place/scan_chains.txt w]

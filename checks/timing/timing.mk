@@ -1,0 +1,149 @@
+# -----------------------------------------------------------------------------
+# timing.mk
+# Flat timing and clock tree report targets
+# -----------------------------------------------------------------------------
+
+TIMING_DIR     := build/checks_timing
+TIMING_SCRIPTS := checks/timing
+
+STA   ?= sta
+TCLSH ?= tclsh
+
+# =============================================================================
+# Flat timing
+# =============================================================================
+
+# flat-timing: the top and its eight lanes flat, at SS and FF, in func and
+# shift, from the sign-off runs' netlists and SPEF. Exit status 1 is a
+# timing or annotation miss, 2 a run that could not be made.
+FLAT_TOP_DIR  ?= build/signoff/itapua_vr
+FLAT_LANE_DIR ?= build/signoff/vr_lane
+FLAT_DIR      ?= $(TIMING_DIR)/flat
+FLAT_CORNERS  ?= SS FF
+FLAT_MODES    ?= func shift
+
+# flat_session CORNER MODE
+define flat_session
+	@mkdir -p $(FLAT_DIR)/$(2)/$(1)
+	@echo "flat timing: $(2) $(1)"
+	@FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_LANE_DIR=$(FLAT_LANE_DIR) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
+	  FLAT_OUT_DIR=$(FLAT_DIR)/$(2)/$(1) FLAT_SDC=flow/constraints/itapua_vr.sdc \
+	  FLAT_LIBS="$(LIBS_$(1)) $(SRAM_LIBS)" \
+	  $(STA) -no_init -no_splash -threads $(NUM_THREADS) -exit $(TIMING_SCRIPTS)/flat_timing.tcl \
+	  > $(FLAT_DIR)/$(2)/$(1)/sta.log 2>&1 || { tail -n 5 $(FLAT_DIR)/$(2)/$(1)/sta.log; exit 2; }
+
+endef
+
+.PHONY: flat-timing
+flat-timing:
+	@rm -rf $(FLAT_DIR)
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,$(corner),$(mode))))
+	@$(TCLSH) $(TIMING_SCRIPTS)/flat_summary.tcl $(FLAT_DIR)/summary.txt \
+	  $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode)/$(corner)/result.txt))
+
+# =============================================================================
+# Flat timing on estimated parasitics
+# =============================================================================
+
+# flat-timing-estimate: both levels' databases of FLAT_STAGE, with wires
+# estimated from placement, before sign-off has extracted them
+FLAT_STAGE         ?= cts
+FLAT_LANE_DB       ?= build/vr_lane/$(FLAT_STAGE)/vr_lane.odb
+FLAT_TOP_DB        ?= build/itapua_vr/$(FLAT_STAGE)/itapua_vr.odb
+FLAT_ESTIMATE_DIR  := $(TIMING_DIR)/estimate
+TIMING_LANE_VIEW    = $(or $(LANE_LIB_SS),build/vr_lane/abstract/vr_lane_ss.lib)
+TIMING_PLATFORM_RC  = $(PLATFORM_DIR)/setRC.tcl
+
+# flat_export DESIGN DATABASE LIBS SET_RC
+flat_export = EXPORT_DB=$(2) EXPORT_DIR=$(FLAT_ESTIMATE_DIR)/$(1) \
+  EXPORT_SDC=flow/constraints/$(1).sdc EXPORT_LIBS="$(3)" SET_RC=$(4) PLATFORM_RC=$(TIMING_PLATFORM_RC) \
+  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(TIMING_SCRIPTS)/export.tcl \
+  > $(FLAT_ESTIMATE_DIR)/$(1).log 2>&1 || { tail -n 5 $(FLAT_ESTIMATE_DIR)/$(1).log; exit 2; }
+
+.PHONY: flat-timing-estimate
+flat-timing-estimate:
+	@rm -rf $(FLAT_ESTIMATE_DIR) && mkdir -p $(FLAT_ESTIMATE_DIR)
+	@$(call flat_export,vr_lane,$(FLAT_LANE_DB),$(LIBS_SS),$(TIMING_PLATFORM_RC))
+	@$(call flat_export,itapua_vr,$(FLAT_TOP_DB),$(LIBS_SS) $(SRAM_LIBS) $(TIMING_LANE_VIEW),flow/itapua_vr/rc.tcl)
+	@$(MAKE) --no-print-directory flat-timing FLAT_TOP_DIR=$(FLAT_ESTIMATE_DIR)/itapua_vr \
+	  FLAT_LANE_DIR=$(FLAT_ESTIMATE_DIR)/vr_lane FLAT_DIR=$(TIMING_DIR)/flat_estimate
+
+# =============================================================================
+# Flat timing on damaged inputs
+# =============================================================================
+
+# Two damaged copies of the lane's outputs must fail: one without its SPEF
+# files (no run), and one whose SS SPEF keeps only its first 1000 nets (lane
+# drivers without parasitics). Only func at SS is run on them.
+FLAT_BROKEN_DIR := $(TIMING_DIR)/broken
+
+.PHONY: flat-timing-broken
+flat-timing-broken:
+	@rm -rf $(FLAT_BROKEN_DIR)
+	@mkdir -p $(FLAT_BROKEN_DIR)/missing/layout $(FLAT_BROKEN_DIR)/missing/parasitics \
+	  $(FLAT_BROKEN_DIR)/cut/layout $(FLAT_BROKEN_DIR)/cut/parasitics
+	@for copy in missing cut; do \
+	   ln -s $(abspath $(FLAT_LANE_DIR))/layout/final.v $(FLAT_BROKEN_DIR)/$$copy/layout/final.v; \
+	 done
+	@awk '/^\*D_NET/ {nets++} nets <= 1000' $(FLAT_LANE_DIR)/parasitics/SS.spef \
+	  > $(FLAT_BROKEN_DIR)/cut/parasitics/SS.spef
+	@status=$$($(MAKE) --no-print-directory flat-timing FLAT_LANE_DIR=$(FLAT_BROKEN_DIR)/missing \
+	   FLAT_DIR=$(FLAT_BROKEN_DIR)/missing_run FLAT_CORNERS=SS FLAT_MODES=func > $(FLAT_BROKEN_DIR)/missing.log 2>&1; echo $$?); \
+	 grep -h "is missing" $(FLAT_BROKEN_DIR)/missing.log; \
+	 if [ $$status -eq 0 ] || ! grep -q "SS.spef is missing" $(FLAT_BROKEN_DIR)/missing.log; then \
+	   echo "flat timing did not stop on the missing lane SPEF"; exit 1; \
+	 fi
+	@status=$$($(MAKE) --no-print-directory flat-timing FLAT_LANE_DIR=$(FLAT_BROKEN_DIR)/cut \
+	   FLAT_DIR=$(FLAT_BROKEN_DIR)/cut_run FLAT_CORNERS=SS FLAT_MODES=func > $(FLAT_BROKEN_DIR)/cut.log 2>&1; echo $$?); \
+	 grep -h "lane drivers without\|FLAT TIMING" $(FLAT_BROKEN_DIR)/cut.log; \
+	 if [ $$status -eq 0 ] || ! grep -q "lane drivers without parasitics" $(FLAT_BROKEN_DIR)/cut.log; then \
+	   echo "flat timing passed a cut lane SPEF"; exit 1; \
+	 fi
+	@echo "both damaged lane copies failed flat timing, as they must"
+
+# =============================================================================
+# Clock tree report
+# =============================================================================
+
+# clock-report DESIGN=...: insertion delay and skew of the level's clock tree
+# at SS, FF and TT. The top reads the lane's report, so the lane comes first.
+CLOCK_DB      ?= $(BUILD_DIR)/cts/$(DESIGN).odb
+CLOCK_SPEF    ?=
+CLOCK_DIR     := $(TIMING_DIR)/clock
+CLOCK_CORNERS := SS FF TT
+
+# The top reads the SRAM views and the lane's view at each corner
+clock_libs = $(LIBS_$(1)) $(if $(filter itapua_vr,$(DESIGN)),$(SRAM_LIBS) $(LANE_LIB_$(1)))
+clock_lane = $(if $(filter itapua_vr,$(DESIGN)),CLOCK_LANE_REPORT=$(CLOCK_DIR)/vr_lane.txt)
+
+# clock_session CORNER DATABASE OUTPUT
+define clock_session
+	@CLOCK_DB=$(2) CLOCK_CORNER=$(1) CLOCK_OUT=$(3) CLOCK_SDC=$(SDC_FILE) \
+	  CLOCK_LIBS="$(call clock_libs,$(1))" $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) $(clock_lane) \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(TIMING_SCRIPTS)/clock_report.tcl \
+	  > $(3:.txt=.log) 2>&1 || { tail -n 5 $(3:.txt=.log); exit 2; }
+
+endef
+
+.PHONY: clock-report
+clock-report:
+	@rm -rf $(CLOCK_DIR)/$(DESIGN) && mkdir -p $(CLOCK_DIR)/$(DESIGN)
+	$(foreach corner,$(CLOCK_CORNERS),$(call clock_session,$(corner),$(CLOCK_DB),$(CLOCK_DIR)/$(DESIGN)/$(corner).txt))
+	@$(TCLSH) $(TIMING_SCRIPTS)/clock_table.tcl $(CLOCK_DIR)/$(DESIGN).txt \
+	  $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(DESIGN)/$(corner).txt)
+	@cat $(CLOCK_DIR)/$(DESIGN).txt
+
+# The placed database has no clock tree, and the report must refuse it
+.PHONY: clock-report-broken
+clock-report-broken:
+	@mkdir -p $(CLOCK_DIR)/broken
+	@if $(MAKE) --no-print-directory clock-report-placed > $(CLOCK_DIR)/broken/$(DESIGN).log 2>&1; then \
+	   echo "clock report accepted $(PLACE_DB), which has no clock tree"; exit 1; \
+	 fi
+	@grep -h "no clock tree" $(CLOCK_DIR)/broken/$(DESIGN).log || \
+	  { echo "clock report failed on $(PLACE_DB) for another reason"; exit 1; }
+	@echo "clock report refused the placed database, as it must"
+
+.PHONY: clock-report-placed
+clock-report-placed:
+	$(call clock_session,SS,$(PLACE_DB),$(CLOCK_DIR)/broken/$(DESIGN)_SS.txt)
