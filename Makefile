@@ -251,6 +251,44 @@ ci-layout:
 	  --out build/signoff/early_itapua_vr
 
 # =============================================================================
+# Full sign-off
+# =============================================================================
+
+# Every level from the committed files to GDS, the sign-off run of each and
+# the project's own checks. A failed step does not stop the next one; the
+# summary lists each result and the target fails if any step failed.
+SUMMARY := build/signoff/summary.txt
+
+# step NAME COMMAND: run one step, log it and note its result and time
+step = start=$$(date +%s); \
+  if $(2) > build/signoff/steps/$(1).log 2>&1; then result=pass; else result=FAIL; fi; \
+  printf "%-22s %-5s %5d s  %s\n" $(1) $$result $$(( $$(date +%s) - start )) \
+    "$$(grep -h -m1 '^SIGNOFF' build/signoff/steps/$(1).log)" | tee -a $(SUMMARY)
+
+.PHONY: signoff
+signoff:
+	@mkdir -p build/signoff/steps && rm -f $(SUMMARY)
+	@$(call step,lane-flow,$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane final)
+	@$(call step,lane-views,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr lane-views)
+	@$(call step,lane-signoff,signoff run signoff/vr_lane.toml -j $(SIGNOFF_JOBS))
+	@$(call step,top-flow,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr final)
+	@$(call step,top-signoff,signoff run signoff/itapua_vr.toml -j $(SIGNOFF_JOBS))
+	@$(call step,xprop,$(MAKE) --no-print-directory check-xprop check-xprop-broken)
+	@$(call step,scan-lane,$(MAKE) --no-print-directory check-scan-lane check-scan-broken)
+	@$(call step,scan-top,$(MAKE) --no-print-directory check-scan-top)
+	@$(call step,vt-lane,$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane check-vt)
+	@$(call step,vt-top,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr check-vt)
+	@$(call step,floorplan-lane,$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane \
+	  check-floorplan CHECK_DB=build/vr_lane/final/vr_lane.odb)
+	@$(call step,floorplan-top,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr \
+	  check-floorplan CHECK_DB=build/itapua_vr/final/itapua_vr.odb)
+	@$(call step,clock-lane,$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane clock-report)
+	@$(call step,clock-top,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr clock-report)
+	@$(call step,drop,$(MAKE) --no-print-directory check-drop)
+	@$(call step,flat-timing,$(MAKE) --no-print-directory flat-timing)
+	@! grep -q " FAIL " $(SUMMARY)
+
+# =============================================================================
 # Own checks
 # =============================================================================
 

@@ -16,6 +16,12 @@ LANE_BUILD    := build/vr_lane
 LANE_DB       ?= $(LANE_BUILD)/cts/vr_lane.odb
 LANE_ABSTRACT ?= $(LANE_BUILD)/abstract
 LANE_VIEWS    := $(LANE_BUILD)/views
+
+# The lane's mean clock insertion delay at SS, from its clock tree report
+# (make DESIGN=vr_lane clock-report). The top taps each lane's clk this much
+# ahead of the mean arrival at its own registers.
+LANE_INSERTION := 244
+export LANE_INSERTION
 LANE_LEF      := $(LANE_ABSTRACT)/vr_lane.lef
 LANE_LIB_SS   := $(LANE_ABSTRACT)/vr_lane_ss.lib
 LANE_LIB_FF   := $(LANE_ABSTRACT)/vr_lane_ff.lib

@@ -57,8 +57,9 @@ if {![info exists ::flow_test_free] || !$::flow_test_free} {
   # test_mode selects the reset bypass and is 1 only in shift
   set_case_analysis $sdc_test [get_ports test_mode]
 } elseif {$sdc_mode eq "func"} {
-  # Both pins are static in func, so the flow times their setup in shift only
-  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  # Both pins are static in func, and scan_in reaches only the scan inputs
+  # that scan_en deselects, so the flow times their setup in shift only
+  set_false_path -setup -from [get_ports {scan_en test_mode scan_in*}]
   set bypass_ends [lsearch -all -inline -not -glob \
     [lmap pin [all_registers -data_pins] {get_full_name $pin}] u_reset_sync.*]
   # With test_mode free, rst_n also passes the synchronizer bypass to the
@@ -102,8 +103,12 @@ set_output_delay {*}$outside -min 0               $blender_outputs
 set_input_delay  {*}$outside -max $blender_budget [get_ports m_axis_tready]
 set_input_delay  {*}$outside -min 0               [get_ports m_axis_tready]
 
-# Clock, reset and test, south edge
-set test_inputs [get_ports {rst_n scan_en test_mode scan_in*}]
+# Clock, reset and test, south edge. In func, rst_n is asynchronous and
+# has only the bound set below; in shift the tester drives it like any input.
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+if {$sdc_mode ne "func"} {
+  set test_inputs [get_ports {rst_n scan_en test_mode scan_in*}]
+}
 set_input_delay  {*}$outside -max $test_budget $test_inputs
 set_input_delay  {*}$outside -min 0            $test_inputs
 set_output_delay {*}$outside -max $test_budget [get_ports scan_out*]

@@ -3,23 +3,21 @@
 # SRAM clock pins moved onto the register tree
 # -----------------------------------------------------------------------------
 
-# The tree builder puts every macro on one macro tree, which clocks the SRAMs
-# well ahead of the registers around them. Their clock pins are lifted off
-# the clock net here and joined to the nearest leaf of the register tree
-# after the build. The lanes stay on the net: their views give the tree
-# builder their insertion delay (clock tree path arcs), so each lane's clk
-# is tapped that much earlier.
+# The tree builder puts every macro on one macro tree and balances it with
+# the registers, taking each lane's insertion delay from the clock tree path
+# arcs of its view, so that a lane's clk is tapped that much earlier. The
+# SRAMs would be clocked well ahead of the registers around them on that
+# tree, so their clock pins are lifted off the clock net here and joined to
+# the nearest leaf of the register tree after the build.
 set sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match fake* [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isClocked] || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
-      if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-        lappend sram_clock_pins $iterm
-      }
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      $iterm disconnect
+      lappend sram_clock_pins $iterm
     }
   }
 }
@@ -96,5 +94,22 @@ proc cts_after {} {
     $iterm connect $best
     puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
       [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  }
+
+  # Lane taps against the top's registers at the slow corner: the arrival at
+  # each lane's clk plus its insertion delay (LANE_INSERTION, from the lane's
+  # clock tree report) next to the mean arrival at the top's registers
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  puts [format "Top registers: mean clock arrival %.1f ps" $mean]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == vr_lane" *] -filter "name == clk"] {
+    set arrival [get_property $pin arrival_max_rise]
+    puts [format "%s: %.1f ps at the pin, lane registers at %.1f ps (%+.1f ps)" [get_full_name $pin] \
+      $arrival [expr {$arrival + $::env(LANE_INSERTION)}] [expr {$arrival + $::env(LANE_INSERTION) - $mean}]]
   }
 }

@@ -11,8 +11,17 @@ read_db $::env(BUILD_DIR)/route/$design.odb
 source $::env(SET_RC)
 
 # Fillers have no pins and only the rails on M1, so they go in after
-# detailed routing without touching a wire.
-filler_placement $::env(FILL_CELLS)
+# detailed routing without touching a wire. Rows hold all three Vt, and a
+# gap takes a filler of its neighbours' implant, so each filler is given in
+# every flavour.
+set fillers {}
+foreach name $::env(FILL_CELLS) {
+  regsub {_ASAP7_75t_\w+$} $name "" base
+  foreach vt {R L SL} {
+    lappend fillers ${base}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
