@@ -279,9 +279,9 @@ signoff:
 	@$(call step,vt-lane,$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane check-vt)
 	@$(call step,vt-top,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr check-vt)
 	@$(call step,floorplan-lane,$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane \
-	  check-floorplan CHECK_DB=build/vr_lane/final/vr_lane.odb)
+	  check-floorplan CHECK_DB=build/vr_lane/final/vr_lane.odb CHECK_STAGE=final)
 	@$(call step,floorplan-top,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr \
-	  check-floorplan CHECK_DB=build/itapua_vr/final/itapua_vr.odb)
+	  check-floorplan CHECK_DB=build/itapua_vr/final/itapua_vr.odb CHECK_STAGE=final)
 	@$(call step,clock-lane,$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane clock-report)
 	@$(call step,clock-top,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr clock-report)
 	@$(call step,drop,$(MAKE) --no-print-directory check-drop)

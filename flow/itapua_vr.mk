@@ -18,8 +18,8 @@ LANE_ABSTRACT ?= $(LANE_BUILD)/abstract
 LANE_VIEWS    := $(LANE_BUILD)/views
 
 # The lane's mean clock insertion delay at SS, from its clock tree report
-# (make DESIGN=vr_lane clock-report). The top taps each lane's clk this much
-# ahead of the mean arrival at its own registers.
+# (make DESIGN=vr_lane clock-report). The clock tree stage reports each
+# lane's registers against the top's with it.
 LANE_INSERTION := 244
 export LANE_INSERTION
 LANE_LEF      := $(LANE_ABSTRACT)/vr_lane.lef
@@ -142,8 +142,16 @@ $(BUILD_DIR)/floorplan/$(DESIGN).odb: $(BUILD_DIR)/floorplan/level_inputs
 # Routing and layout
 # =============================================================================
 
-# Signals on M2 to M7 over the lanes' M5; M8 and M9 carry the supply mesh
+# Signals on M2 to M7 over the lanes' M5; M8 and M9 carry the supply mesh.
+# The SRAMs block M1 to M4 over most of the spine's height between x = 40
+# and 200 um, and the lanes block M1 to M5, so the broadcast and row buses
+# of the four western lanes cross that stretch on M6 alone. With 0.2 held
+# back on M6 the global router left 11,390 overflows there; M6 and M7 are
+# given in full and M4 and M5 keep 0.1.
 ROUTING_LAYERS      := M2-M7
-ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.1 M5 0.1 M6 0.0 M7 0.0
 GDS_FILES           := $(CELL_GDS) $(LANE_BUILD)/final/vr_lane.gds
 GDS_ALLOW_EMPTY     := fake.*
+
+# The lane's layout is merged into the top's GDS
+$(BUILD_DIR)/final/$(DESIGN).gds: $(LANE_BUILD)/final/vr_lane.gds

@@ -61,3 +61,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched in the placed netlist"
+
+# The lane's test_mode port has no load: the lane has no reset synchronizer
+# to bypass, and the port exists so that every lane carries the same test
+# interface as the top.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "no reset bypass in the lane; port kept for a uniform test interface"
