@@ -40,7 +40,8 @@
       "+test=random +seed=2",
       "+test=workload",
       "+test=reset_mid +seed=3",
-      "+test=reset_min +seed=4"
+      "+test=reset_min +seed=4",
+      "+test=backlog"
     ]
   },
   "spec": "doc/specification.rst",

@@ -550,6 +550,20 @@ typical only. The lane's clock insertion delay becomes a lane target once
 the lane's tree is built, and the top's tree taps each lane's ``clk`` earlier
 by that delay. The SRAM clock pins hang on the register tree.
 
+The lane's insertion delay targets are given in the following table. They
+are the mean arrival at the lane's registers from the first cell of its
+tree, with wires estimated after the tree (run lane-route-1). The tree
+builder of the top reads them from the clock tree path arcs of the lane's
+views.
+
+==========  ====================  ==========
+Corner      Mean insertion (ps)   Skew (ps)
+==========  ====================  ==========
+SS          244                   22
+TT          178                   20
+FF          141                   18
+==========  ====================  ==========
+
 Every lane port is registered on both sides. The top's side of each lane
 port is given 60% of the period, for its register and up to 300 um of
 repeated wire, and the lane keeps the rest.
@@ -562,3 +576,35 @@ straps 2.7 um apart over the whole lane, which are also the lane's supply
 pins. The top joins them with M5 straps at 5.4 um, crosses the lanes with
 M6, joins M6 to M8 with M7 and carries the M8 and M9 mesh. The static drop
 budget of 2% per rail is shared as 1.7% for the top and 0.3% inside a lane.
+
+12 RTL freeze
+=============
+
+The RTL is frozen from the first full pass on. A change to it needs a reason
+from a report, a review finding or a failing test, and is recorded with that
+reason in the design review.
+
+The routed lane holds 7,452 um2 of cells and taps (run lane-route-1), 5%
+more than the scan netlist against the 15% that section 9.1 allowed. The
+outline for the frozen RTL is derived again from that figure at 56%, and the
+top from the lanes, the 10.368 um channels and the 47.52 um spine at 3:2.
+The derivation is given in the following table.
+
+======================================  ==============================================
+Item                                    Value
+======================================  ==============================================
+Lane cells and taps, routed             7,452 um2
+Lane core at 56%                        13,307 um2
+Lane core (rounded to the grid)         105.408 x 127.440 um (55.5%)
+Lane die, with a 1.08 um margin         107.568 x 129.600 um (13,941 um2)
+Top die width                           2 x 2.160 + 4 x 107.568 + 3 x 10.368 = 465.696 um
+Top die height                          2 x 2.160 + 2 x 129.600 + 47.520 = 311.040 um
+Top die                                 465.696 x 311.040 um (aspect 1.497, 144,851 um2)
+Top core, with a 2.16 um margin         461.376 x 306.720 um
+======================================  ==============================================
+
+The first full pass was built on the outline of section 9 (lane die
+112.320 x 136.080 um, top die 484.704 x 324.000 um). The smaller outline
+narrows the spine by 19 um, where the top's global routing already found the
+stretch beside the SRAMs short of horizontal tracks, so it is to be proved
+by the next pass before it joins the limits as a goal on ``die_area_um2``.

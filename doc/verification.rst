@@ -155,6 +155,31 @@ every lane's front end stalled behind a full command queue, with
 ``m_axis_tready`` held low, and then runs ``rules``. A crossing left in a lane
 pipeline by the reset would add to the first row of every lane.
 
+3.4 Coverage flag of an earlier tile
+------------------------------------
+
+The fetch stops only on lane flags that carry the number of the running
+tile (section 3.5 of the specification). A flag read with a wrong number
+stops a later tile, which then loses its rows. The ``backlog`` run sends the
+``backlog`` case after the power-on reset with the blender always ready, so
+its tiles are numbered 0 to 2. They are given in the following table.
+
+====  ===================================================  ================
+Tile  Content                                              Number against 0
+====  ===================================================  ================
+0     An opaque full-tile path, then a path of 96 edges,   Equal
+      each one row high and crossing all 32 columns
+1     One rectangle over rows 2 to 5                       Bit 0 differs
+2     A triangle and an even-odd rectangle                 Bit 1 differs
+====  ===================================================  ================
+
+Each crossing of the second path of tile 0 takes a lane 8 cycles, so the
+lanes are still working through it when the fetch of tile 0 has stopped and
+tiles 1 and 2 have started. Every lane flags tile 0 as full for more than 30
+cycles after tile 2 starts. A copy of the lane with bit 0 or bit 1 of
+``full_tile`` inverted fails the run, with the rows of tile 1 or tile 2
+missing.
+
 4 Checks beyond sign-off
 ========================
 

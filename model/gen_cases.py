@@ -364,6 +364,28 @@ def rules():
     return case
 
 
+def backlog():
+    case = Case("backlog", 111)
+
+    # Tile 0 is hidden by its first path, and its second path keeps every
+    # lane busy with full-width crossings while the fetch stops and tiles 1
+    # and 2 start, so the lanes still flag tile 0 as full by then. The case
+    # must follow a reset, which numbers the tiles 0 to 2, and each later
+    # number differs from 0 in one bit.
+    wide = []
+    for band in range(4):
+        for index in range(24):
+            row = 8 * band + index % 8
+            start = units(-0.75 + 0.125 * (index // 8))
+            wide.append(row_edge(row, start, units(33.25), index % 2))
+    wide.sort(key=lambda edge: edge.ys)
+    case.tile([(0, NONZERO, 1, FULL_TILE), (1, NONZERO, 0, wide)])
+    case.tile([(0, NONZERO, 0, rectangle(3, 13, 2, 6))])
+    case.tile([(0, NONZERO, 0, TRIANGLE),
+               (1, EVEN_ODD, 0, rectangle(6.5, 25, 9, 27.75))])
+    return case
+
+
 # -----------------------------------------------------------------------------
 # Random and workload cases
 # -----------------------------------------------------------------------------
@@ -512,7 +534,8 @@ def main(arguments):
     directory = Path(arguments[0]) if arguments else CASE_DIRECTORY
     directory.mkdir(parents=True, exist_ok=True)
     cases = [basic(), widths(), errors(), fullstop(), banks(), order(), empty(),
-             paths(), rules(), random_case("random_a", 201), random_case("random_b", 202), workload()]
+             paths(), rules(), random_case("random_a", 201), random_case("random_b", 202), workload(),
+             backlog()]
 
     print(f"{'case':10s} {'tiles':>5s} {'in':>5s} {'out':>5s} {'rows':>5s} "
           f"{'edges':>6s} {'cross':>6s} {'cols':>6s} {'cycles':>7s}  flags")

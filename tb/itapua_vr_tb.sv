@@ -795,7 +795,7 @@ module itapua_vr_tb;
     $display("test %s, seed %0d", test, seed);
 
     case (test)
-      "basic", "errors", "fullstop", "banks", "order", "workload": begin
+      "basic", "errors", "fullstop", "banks", "order", "workload", "backlog": begin
         gap_percent   = 0;
         ready_percent = 100;
       end
@@ -830,6 +830,7 @@ module itapua_vr_tb;
       "stalls":   apply_reset(12, ready_percent, "random_a", "rules");
       "random":   apply_reset(12, ready_percent, "random_b", "");
       "workload": apply_reset(12, ready_percent, "workload", "");
+      "backlog":  apply_reset(12, ready_percent, "backlog", "");
       default:    apply_reset(12, ready_percent, "basic", "");
     endcase
     start_cycle = cycle;
