@@ -240,7 +240,7 @@ ci-function:
 	signoff run signoff/vr_lane.toml --only lock,design,bench,coverage -j 4 --out build/signoff/ci_vr_lane
 
 ci-layout:
-	$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane place ci-flow check-floorplan
+	$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane place cts ci-flow check-floorplan
 	$(MAKE) --no-print-directory check-scan-lane check-scan-broken SCAN_LANE_DB=build/vr_lane/place/vr_lane.odb
 	signoff run signoff/vr_lane.toml --early build/vr_lane/place/vr_lane_global.odb \
 	  --out build/signoff/early_vr_lane

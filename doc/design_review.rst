@@ -82,22 +82,27 @@ The findings of both reviews are listed in the following table.
      - serious
      - Drop split 1.7% top and 0.3% lane; denser mesh and bumps over the
        SRAM pairs.
-     - Placement estimates over budget (lane-place-1, top-place-1);
-       sign-off drop check not yet run
+     - Lane sign-off drop 0.131% against its 0.3% (lane-route-1), so the
+       placement estimates were pessimistic; the top's and the combined
+       drop wait for the top's sign-off run
    * - R10
      - The timing budget assumed 60 ps clock to output instead of about
        110 ps, so stages start 55 ps short.
      - moderate
      - Register-to-register budget of about 700 ps and 25 gate levels.
      - Placed timing at SS with scan flip-flops: lane -16.8 ps
-       (lane-place-1), top -31.4 ps (top-place-2)
+       (lane-place-1), top -31.4 ps (top-place-2); routed lane +22.4 ps at
+       SS with extracted wires (lane-route-1)
    * - R11
      - The lanes' clock insertion delay is missing from the clock plan, so
        every boundary pair needs hold buffers.
      - moderate
      - Lane insertion delay is a lane target; the top taps each lane's
        ``clk`` earlier by it.
-     - Flat timing across the hierarchy (not yet run)
+     - Lane insertion 244 ps at SS; the top's tree put every lane's
+       registers within -28 to +2 ps of the top's mean arrival at clock
+       tree synthesis. Hold buffers: lane 2,327 (lane-route-1). Flat
+       timing waits for the top's sign-off run
    * - R12
      - Under output back-pressure the crossing rate on two-edge paths
        collapses to about 1.
