@@ -271,7 +271,7 @@ signoff:
 	@$(call step,lane-flow,$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane final)
 	@$(call step,lane-views,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr lane-views)
 	@$(call step,lane-signoff,signoff run signoff/vr_lane.toml -j $(SIGNOFF_JOBS))
-	@$(call step,top-flow,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr final)
+	@$(call step,top-flow,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr abstract final)
 	@$(call step,top-signoff,signoff run signoff/itapua_vr.toml -j $(SIGNOFF_JOBS))
 	@$(call step,xprop,$(MAKE) --no-print-directory check-xprop check-xprop-broken)
 	@$(call step,scan-lane,$(MAKE) --no-print-directory check-scan-lane check-scan-broken)

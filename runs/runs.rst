@@ -3,9 +3,9 @@ itapua-vr runs
 =========================================
 
 Each run that decided something is listed in the following table, newest
-last. Slack is at SS with an ideal clock. Hold is at FF with an ideal clock,
-before hold repair. Overflow and DRC
-count need routing, so no run has them yet.
+last. Slack is at SS and hold at FF, with an ideal clock up to placement and
+the built tree after it. Overflow is that of global routing, DRC the
+router's count.
 
 ==============  ===========  ===========  ==========  ==========  =========  ======  =====  =========
 Run             Level        Stage        WNS (ps)    TNS (ps)    Hold       Ovfl    DRC    Commit
@@ -15,11 +15,18 @@ lane-place-1    vr_lane      placement    -16.8       -120.7      not run    n/a
 top-place-1     itapua_vr    placement    -479.5      -630,849    not run    n/a     n/a    c229ea2
 top-place-2     itapua_vr    placement    -31.4       -2,566      not run    n/a     n/a    ea4d312
 top-place-3     itapua_vr    placement    -12.4       -146.6      -10.0      n/a     n/a    45f6bbb
+lane-route-1    vr_lane      sign-off     +22.4       0           +5.7       0       0      3d22b67
+top-grt-1       itapua_vr    global rt.   -804.3 (2)  n/a         -296.6     0       n/a    3d22b67
 ==============  ===========  ===========  ==========  ==========  =========  ======  =====  =========
 
 (1) The placed slack of the netlist with the kit's adder cells, which was
 not kept (see lane-synth-1).
 
-Areas: lane-place-1 has 7,066 um2 of cells in a 14,753 um2 core. The top's
+(2) Before repair at global route, which the run did not finish (see
+top-grt-1). After the clock tree's repair the top read -100.1 ps and
++9.0 ps.
+
+Areas: lane-route-1 has 7,394 um2 of cells (50.5% of the core) after
+routing. lane-place-1 has 7,066 um2 of cells in a 14,753 um2 core. The top's
 die is 484.704 x 324.000 um (157,044 um2), with 134,101 um2 of lanes, SRAMs
 and cells in its core in top-place-2.

@@ -8,40 +8,51 @@ of each path, front to back, sixteen pixels a beat. It is built on ASAP7 at
 1.0625 GHz (941 ps at SS) as a top level, `itapua_vr`, with eight hardened
 lane partitions, `vr_lane`, and eight SRAM macros.
 
-![Placed top](runs/top-place-3.png)
+![Routed lane](runs/lane-route-1.png)
 
-The placed top, with the eight lanes as their abstracts (run top-place-3).
+The routed lane, cells coloured by Vt, M5 in orange (run lane-route-1).
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and the
-self-checking testbench are complete, both levels are synthesized at full
-size, and both levels are placed at 941 ps on their designed floorplans,
-within 47 ps of the period at SS (the top with the placed lane's abstract).
-The clock trees, scan chains, routing, GDS and a full sign-off run have not
-been done yet.
+The lane, `vr_lane`, is signed off: `signoff run signoff/vr_lane.toml` gives
+SIGNOFF PASS (run lane-route-1 with the backlog test, commit 3d22b67). The
+top, `itapua_vr`, is not signed off: it has been built through its clock
+tree and global routing (run top-grt-1), and its detailed routing, GDS and
+full sign-off run are the next work.
+
+The RTL is frozen (specification section 12). A change to it now needs a
+reason from a report, a review finding or a failing test.
 
 Targets against measured results are given below. Each figure names its run
 (records in `runs/`) and the commit it comes from.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Crossing rate | 8.0 a cycle | 8.00 | bench workload, c7dca09 | met |
-| Output rate | 16.0 pixels a cycle | 16.00 | bench workload, c7dca09 | met |
-| Bench runs | all pass | 10 of 10 | signoff bench, c7dca09 | met |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants, c7dca09 | met |
-| Coverage | 90% lines and branches | 100% lines, 99.1% branches | signoff coverage, c7dca09 | met |
-| Lane cells | 26,000 (estimate) | 50,135 synthesized | lane-synth-1, 294ca29 | estimate corrected |
-| Top cells | 16,000 (estimate), bound 48,000 | 52,909 synthesized | top-place-2, ea4d312 | open |
-| Lane placed WNS at SS | within about -47 ps | -16.8 ps | lane-place-1, 294ca29 | met |
-| Top placed WNS at SS | within about -47 ps | -12.4 ps, TNS -146.6 ps (lanes by their placed abstract, estimate) | top-place-3, 45f6bbb | met |
-| Top hold at FF | met with 8 ps uncertainty | -10.0 ps before hold repair (SRAM inputs) | top-place-3, 45f6bbb | open |
-| Lane utilization | 56% | 47.9% placed, 55.1% with the 15% growth allowance | lane-place-1, 294ca29 | on target |
-| Outline | 3:2 | 484.704 x 324.000 um (1.496) | top-place-3, 45f6bbb | met |
+| Crossing rate | 8.0 a cycle | 8.00 | bench workload, 3d22b67 | met |
+| Output rate | 16.0 pixels a cycle | 16.00 | bench workload, 3d22b67 | met |
+| Bench runs | all pass | 11 of 11 | lane sign-off, 3d22b67 | met |
+| Lane mutants | 85% of the draw | 26 of 30, 19 of 20 | lane sign-off, 3d22b67 | met |
+| Top mutants | 85% of the draw | 29 of 30, 19 of 20 (CI draw) | signoff mutants, c7dca09 | met |
+| Coverage | 90% lines and branches | lane 100% and 100%; top 100% and 99.1% | lane sign-off 3d22b67; CI c7dca09 | met |
+| Lane cells | 26,000 (estimate, corrected) | 50,135 synthesized | lane-synth-1, 294ca29 | estimate corrected |
+| Top cells | bound 1.5 x 32,000 = 48,000 | 48,813 logic cells (52,909 synthesized) | signoff size, 3d22b67 | open, in signoff/pending |
+| Lane setup at SS, hold at FF | met | +22.4 ps, +5.7 ps (routed, extracted) | lane-route-1, 3d22b67 | met |
+| Lane static drop | 0.3% | 0.131% (0.92 mV) | lane-route-1, 3d22b67 | met |
+| Lane DRC, LVS, routing | clean | 0 violations, LVS by trace pass | lane-route-1, 3d22b67 | met |
+| Lane clock | slew 60 ps at TT | latency 267 ps, skew 21 ps, slew 27.5 ps at SS | lane-route-1, 3d22b67 | met |
+| Lane insertion delay | a lane target | SS 244, TT 178, FF 141 ps | lane-route-1 | recorded |
+| Lane Vt mix | SLVT at most 35%, RVT at least 30% | 82.7% RVT, 16.5% LVT, 0.8% SLVT; 17.8 uW leakage at TT | lane-route-1 | met |
+| Lane utilization | 56% | 50.5% routed (15% growth allowed, 5% seen) | lane-route-1 | missed, outline re-derived |
+| Outline | 3:2 | 484.704 x 324.000 um (1.496); proposed 465.696 x 311.040 um | top-place-3; specification 12 | met |
 | Channels | at most 12 um | 10.368 um | top-place-3, 45f6bbb | met |
-| Keep-out | 20 x 20 um, north half, no cells, no routing below M5 | 20.088 x 20.250 um, no cells, routing blockages on M1 to M4 | top-place-3, 45f6bbb | met |
-| Vt mix | SLVT at most 35%, RVT at least 30% | lane 84.1% RVT, 0% SLVT; top 97.4% RVT, 0% SLVT (placed) | lane-place-1, top-place-3 | not final |
-| Hold at FF, IR drop, DRC, LVS, routing | sign-off | not run | | open |
+| Keep-out | 20 x 20 um, north half, no cells, no routing below M5 | 20.088 x 20.250 um, blockages on M1 to M4 | top-place-3, 45f6bbb | met at placement |
+| Top timing after the clock tree | met at SS and FF | setup -100.1 ps at SS, hold +9.0 ps at FF (estimated wires) | top-grt-1 | open |
+| Top global route | no overflow | 0 overflow after 50 iterations; setup -804 ps before repair | top-grt-1 | open |
+| Top clock | lanes level with the top's registers | lane registers -8 to +20 ps at SS; top skew 87 ps at SS | top-grt-1 | open (skew) |
+| Top hold buffers | few at the boundary | 4,686 after the tree | top-grt-1 | recorded |
+| Static drop, combined | 2% per rail | lane 0.131%; top not run | lane-route-1 | open |
+| Top DRC, LVS, routing, drop, Vt mix | sign-off | not run | | open |
+| Flat timing across the hierarchy | met | not run (needs the top's sign-off outputs) | | open |
 
 ## Layout of the repository
 
@@ -54,7 +65,15 @@ Targets against measured results are given below. Each figure names its run
 | `flow/` | Yosys and OpenROAD scripts by stage, constraints by mode, level settings |
 | `signoff/` | Sign-off configurations and the locked limits |
 | `doc/` | Specification, interface, pipelines, verification and design review |
+| `checks/` | The project's own checks: four-state simulation, scan shift, Vt mix, combined drop, flat timing, clock tree report |
 | `runs/` | Table of runs and a record of each run that decided something |
+
+## Tools
+
+The project needs the installed tools of the ASAP7 machine: `signoff` (the
+project's sign-off command, required), Yosys, OpenROAD, Verilator, Icarus
+Verilog, KLayout and Python 3, with OpenROAD-flow-scripts' ASAP7 platform in
+`$FLOW_HOME/platforms/asap7`, used in place.
 
 ## Tools
 
@@ -68,10 +87,11 @@ Verilog, KLayout and Python 3, with OpenROAD-flow-scripts' ASAP7 platform in
 The test command is `make ci`. It runs, side by side:
 
 - `signoff run` with `--only lock,design,bench,coverage,mutants` on the top
-  and `--only lock,design,bench` on the lane,
-- the lane's flow through placement, with the checks of `make ci-flow` in both
-  modes (unconstrained endpoints, constraints that match nothing, illegal
-  macros, unconnected supplies),
+  and `--only lock,design,bench,coverage` on the lane,
+- the lane's flow through placement with its scan chains, the checks of
+  `make ci-flow` in both modes (unconstrained endpoints, constraints that
+  match nothing, illegal macros, unconnected supplies), and the gate-level
+  scan shift of the placed lane with its damaged copy,
 - the floorplan and scan check (`make check-floorplan`) on the placed lane and
   the floorplanned top, each also run on a damaged copy that must fail,
 - `signoff run --early` on the placed lane and on the top's netlist.
@@ -80,29 +100,52 @@ Other targets:
 
 | Command | Result |
 |---|---|
-| `make DESIGN=vr_lane place` | Lane synthesized, scan-swapped, floorplanned, gridded and placed |
-| `make DESIGN=itapua_vr abstract place` | Lane views, then the top through placement |
+| `make DESIGN=vr_lane` | The lane from RTL to GDS (`build/vr_lane/final`) |
+| `make DESIGN=itapua_vr lane-views` | The routed lane's timing views, one corner a session |
+| `make DESIGN=itapua_vr` | The top from RTL to GDS, built on the lane's views after its clock tree |
+| `make signoff` | Both levels to GDS, both sign-off runs and every own check, with a summary in `build/signoff/summary.txt` |
+| `make check-xprop`, `check-scan-lane`, `check-scan-top` | Four-state simulation, gate-level scan shift |
+| `make DESIGN=... check-vt`, `check-floorplan`, `clock-report` | Vt mix and leakage, floorplan and scan targets, clock tree report |
+| `make check-drop`, `flat-timing` | Combined drop of both levels, flat timing from the sign-off outputs |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases` |
-| `python3 model/check_model.py` | Checks the model against hand-computed results |
 
 `build/` holds every checkpoint. A stage is redone when the content of its
-inputs changes.
+inputs changes. Stage times of the lane at 8 threads: synthesis 43 s, global
+placement 277 s, clock tree 115 s, global route 513 s, detailed route 56 min;
+its sign-off run takes 19 minutes at 4 jobs. `make signoff` has not been run
+end to end from a clean checkout; the steps were run one by one in the runs
+named above.
 
 ## Open items
 
-- The placement-stage drop estimates (lane 2.32 mV against 1.9 mV, top
-  14.7 mV against 10.7 mV, at 10% input activity) exceed the shares of the
-  2% budget; sign-off's drop check with the workload's activity has not run.
-- The top's own synthesized cells (52,909) exceed the sign-off bound of
-  1.5 times the locked 32,000.
-- Clock trees, scan chain stitching with lockup latches, routing, GDS, the
-  full sign-off run, flat timing across the hierarchy and the project's own
-  scan, four-state, Vt-mix and drop scripts are not done.
-- With random initial state (`+verilator+rand+reset+2`), the RTL assertions in
-  `vr_visibility` and `vr_collector` can fire before reset has acted, and the
-  collector's row-pairing assertion fires after an `rst_n` pulse shorter than
-  the 8-cycle minimum while a row is in flight. Gate-level simulation, which
-  has no assertions, is not affected.
-- Two mutants of the last draw survive: a lost reset of one lane pipeline
-  valid bit, seen only after a reset shorter than the minimum, and a hold of
-  the left-clip register, seen only from an all-zero start.
+- The top is not routed. Its global route reached no overflow only with M6
+  and M7 unreduced, and read -804 ps of setup before repair, because the
+  SRAM stretch of the spine (x = 40 to 200 um) leaves M6 as the only
+  horizontal layer for the western lanes' buses. The repair at global route,
+  detailed routing, GDS, the top's sign-off run, flat timing, the combined
+  drop and the top's own checks (Vt mix, floorplan on the routed top, scan
+  shift of the final top netlist) follow it.
+- The top's clock tree is 578 ps deep at SS, with 87 ps of spread among the
+  top's registers, because the tree builder delays the register tree to the
+  lanes' branch; sign-off's port-register skew bound (30 ps) is likely to
+  fail on it.
+- The routed lane fills 50.5% of its core against 56%. The outline for the
+  frozen RTL is re-derived from it in specification section 12 (lane
+  107.568 x 129.600 um, top 465.696 x 311.040 um) and is to be built in the
+  next pass; the lane's own floorplan check fails on utilization until then.
+- The top's own logic cells (48,813, buffers and ties aside) exceed the
+  sign-off bound of 1.5 times the locked 32,000, which rests on the estimate
+  that section 8 of the specification corrects. The item is listed in
+  `signoff/pending`; the locked limit misstates the corrected specification.
+- Five lane mutants of the draw survive, none visible under legal input: two
+  lost resets of command valid bits (seen only after a one-cycle lane reset),
+  a redundant tile-start condition, an unreachable saturation term, and a
+  shortened same-row interlock that changes timing only. Two top mutants of
+  the CI draw survive: a lost reset of one lane pipeline valid bit, seen only
+  after a reset shorter than the minimum, and a hold of the left-clip
+  register, seen only from an all-zero start.
+- With random initial state, the RTL assertions in `vr_visibility` and
+  `vr_collector` can fire before reset has acted. The four-state check
+  (Icarus, all registers unknown) passes.
+- No leakage recovery has been run, so the Vt figures before and after it
+  are the same.
