@@ -99,10 +99,11 @@ The findings of both reviews are listed in the following table.
      - moderate
      - Lane insertion delay is a lane target; the top taps each lane's
        ``clk`` earlier by it.
-     - Lane insertion 244 ps at SS; the top's tree put every lane's
-       registers within -28 to +2 ps of the top's mean arrival at clock
-       tree synthesis. Hold buffers: lane 2,327 (lane-route-1). Flat
-       timing waits for the top's sign-off run
+     - Lane insertion 244 ps at SS; the top's tree puts every lane's
+       registers within -8 to +20 ps of the top's mean arrival at SS
+       (top-grt-1). Hold buffers: lane 2,327 (lane-route-1), top 4,686
+       after its tree (top-grt-1). Flat timing waits for the top's
+       sign-off run
    * - R12
      - Under output back-pressure the crossing rate on two-edge paths
        collapses to about 1.
