@@ -61,6 +61,25 @@ The detours cost setup: -804 ps before repair. The session that ran the
 repair stopped without a message during repair_design, and the stage was
 started again.
 
+A shorter trial of the same global route (five iterations, 1,331 overflows
+left) read -272 ps at SS, and its worst paths show where the time goes:
+
+::
+
+    Startpoint: u_loader.highest_order[2]$_SDFFE_PP0P_
+    Endpoint: u_tile_status.entry_flags[2][2]$_DFFE_PP_
+                      778.6  778.6   clock network delay (propagated)
+         3   13.9  222.6  187.6  966.2 ^ u_loader.highest_order[2]$_SDFFE_PP0P_/QN
+                      567.8 1508.8   clock network delay (propagated)
+                             -271.9   slack (VIOLATED)
+
+The launching register's clock arrives 211 ps after the capturing one's,
+where the tree had estimated them within 87 ps: the clock nets in the
+congested stretch take the same detours as the signals. The next pass
+routes the clock nets ahead of the rest with a non-default rule, and
+relieves the stretch itself (the SRAM grid's M6 straps at 2.7 um take a
+quarter of M6 over the macros).
+
 Not reached in this record: repair at global route, detailed routing, GDS
 and the top's sign-off run. The spine's SRAM stretch is the floorplan's
 weak point, and the smaller outline proposed at the RTL freeze narrows it
