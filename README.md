@@ -20,8 +20,10 @@ top, `itapua_vr`, is not signed off: it has been built through its clock
 tree and global routing (run top-grt-1), and its detailed routing, GDS and
 full sign-off run are the next work.
 
-The RTL is frozen (specification section 12). A change to it now needs a
-reason from a report, a review finding or a failing test.
+The RTL is frozen (specification section 12), with the outline for the next
+pass derived from the routed lane. The freeze was declared before the top was
+routed, so a change that the top's routed timing calls for is made under its
+rule: with the reason from the report that shows it.
 
 Targets against measured results are given below. Each figure names its run
 (records in `runs/`) and the commit it comes from.
@@ -32,25 +34,25 @@ Targets against measured results are given below. Each figure names its run
 | Output rate | 16.0 pixels a cycle | 16.00 | bench workload, 3d22b67 | met |
 | Bench runs | all pass | 11 of 11 | lane sign-off, 3d22b67 | met |
 | Lane mutants | 85% of the draw | 26 of 30, 19 of 20 | lane sign-off, 3d22b67 | met |
-| Top mutants | 85% of the draw | 29 of 30, 19 of 20 (CI draw) | signoff mutants, c7dca09 | met |
-| Coverage | 90% lines and branches | lane 100% and 100%; top 100% and 99.1% | lane sign-off 3d22b67; CI c7dca09 | met |
+| Top mutants | 85% of the draw | 29 of 30, 19 of 20 (CI draw) | CI signoff mutants, 031682d | met |
+| Coverage | 90% lines and branches | lane 100% and 100%; top 100% and 99.3% | lane sign-off 3d22b67; CI 031682d | met |
 | Lane cells | 26,000 (estimate, corrected) | 50,135 synthesized | lane-synth-1, 294ca29 | estimate corrected |
 | Top cells | bound 1.5 x 32,000 = 48,000 | 48,813 logic cells (52,909 synthesized) | signoff size, 3d22b67 | open, in signoff/pending |
 | Lane setup at SS, hold at FF | met | +22.4 ps, +5.7 ps (routed, extracted) | lane-route-1, 3d22b67 | met |
 | Lane static drop | 0.3% | 0.131% (0.92 mV) | lane-route-1, 3d22b67 | met |
 | Lane DRC, LVS, routing | clean | 0 violations, LVS by trace pass | lane-route-1, 3d22b67 | met |
 | Lane clock | slew 60 ps at TT | latency 267 ps, skew 21 ps, slew 27.5 ps at SS | lane-route-1, 3d22b67 | met |
-| Lane insertion delay | a lane target | SS 244, TT 178, FF 141 ps | lane-route-1 | recorded |
-| Lane Vt mix | SLVT at most 35%, RVT at least 30% | 82.7% RVT, 16.5% LVT, 0.8% SLVT; 17.8 uW leakage at TT | lane-route-1 | met |
-| Lane utilization | 56% | 50.5% routed (15% growth allowed, 5% seen) | lane-route-1 | missed, outline re-derived |
+| Lane insertion delay | a lane target | SS 244, TT 178, FF 141 ps | lane-route-1, 3d22b67 | recorded |
+| Lane Vt mix | SLVT at most 35%, RVT at least 30% | 82.7% RVT, 16.5% LVT, 0.8% SLVT; 17.8 uW leakage at TT | lane-route-1, 3d22b67 | met |
+| Lane utilization | 56% | 50.5% routed (15% growth allowed, 5% seen) | lane-route-1, 3d22b67 | missed, outline re-derived |
 | Outline | 3:2 | 484.704 x 324.000 um (1.496); proposed 465.696 x 311.040 um | top-place-3; specification 12 | met |
 | Channels | at most 12 um | 10.368 um | top-place-3, 45f6bbb | met |
 | Keep-out | 20 x 20 um, north half, no cells, no routing below M5 | 20.088 x 20.250 um, blockages on M1 to M4 | top-place-3, 45f6bbb | met at placement |
-| Top timing after the clock tree | met at SS and FF | setup -100.1 ps at SS, hold +9.0 ps at FF (estimated wires) | top-grt-1 | open |
-| Top global route | no overflow | 0 overflow after 50 iterations; setup -804 ps before repair | top-grt-1 | open |
-| Top clock | lanes level with the top's registers | lane registers -8 to +20 ps at SS; top skew 87 ps at SS | top-grt-1 | open (skew) |
-| Top hold buffers | few at the boundary | 4,686 after the tree | top-grt-1 | recorded |
-| Static drop, combined | 2% per rail | lane 0.131%; top not run | lane-route-1 | open |
+| Top timing after the clock tree | met at SS and FF | setup -100.1 ps at SS, hold +9.0 ps at FF (estimated wires) | top-grt-1, 5bb02de | open |
+| Top global route | no overflow | 0 overflow after 50 iterations; setup -804 ps before repair | top-grt-1, 5bb02de | open |
+| Top clock | lanes level with the top's registers | lane registers -8 to +20 ps at SS; top skew 87 ps at SS | top-grt-1, 5bb02de | open (skew) |
+| Top hold buffers | few at the boundary | 4,686 after the tree | top-grt-1, 5bb02de | recorded |
+| Static drop, combined | 2% per rail | lane 0.131%; top not run | lane-route-1, 3d22b67 | open |
 | Top DRC, LVS, routing, drop, Vt mix | sign-off | not run | | open |
 | Flat timing across the hierarchy | met | not run (needs the top's sign-off outputs) | | open |
 
