@@ -299,3 +299,24 @@ the top's own registers. The report stops on a missing input or lane row, or
 when register clock pins hang on the ``clk`` port net (no tree).
 ``make DESIGN=LEVEL clock-report-broken`` runs it on the placed database,
 which must be refused.
+
+4.7 Floorplan and scan targets
+------------------------------
+
+``make DESIGN=LEVEL check-floorplan CHECK_DB=...`` holds a level's database
+to the floorplan and scan targets of specification section 9. The stage is
+read from the database (floorplan, placed, routed or final), and each check
+that does not apply to the stage is printed as not applicable. The checks
+are: pin sides and layers, supply layers, the routing layers set for the
+flow, scan flip-flops and clock gates, open supply pins, every SI driven,
+the chain file against the database (4 chains in the lane, 32 at the top,
+each traced from its ``scan_in`` to its ``scan_out`` in the listed order,
+through a DLLx1 lockup latch on each side of the lane at the top), the
+lane's utilization (projected with the 15% growth before routing, measured
+after it, with taps and fillers left out, 56% plus or minus 3 points), the
+channels between lanes, macro orientation with the north row mirrored and
+the SRAM pairs back to back, no wire above the level's top routing layer or
+below M2, and no wire below M5 in the keep-out. A damaged copy (a pin on the
+wrong edge, a cut, swapped or tied chain, a bypassed lockup latch, added
+area, a turned SRAM, a moved lane, wires above the top layer, on M1 and in
+the keep-out) must fail, and does on every run of the target.
