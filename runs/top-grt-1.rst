@@ -75,10 +75,18 @@ left) read -272 ps at SS, and its worst paths show where the time goes:
 
 The launching register's clock arrives 211 ps after the capturing one's,
 where the tree had estimated them within 87 ps: the clock nets in the
-congested stretch take the same detours as the signals. The next pass
-routes the clock nets ahead of the rest with a non-default rule, and
-relieves the stretch itself (the SRAM grid's M6 straps at 2.7 um take a
-quarter of M6 over the macros).
+congested stretch take the same detours as the signals. The clock tree was built
+with its wires estimated on M5, but the global router was free to put clock
+nets on M2 and M3. The same trial with the clock nets held to M5 to M7 read
+-150 ps instead of -272 ps, with that path's clocks still 179 ps apart
+(725.1 and 546.1 ps), so the layers explain part of the spread and the
+branch that clocks ``u_loader`` late explains the rest. The next pass holds
+the top's clock nets to M5 to M7, finds the late branch, and relieves the
+stretch itself (the SRAM grid's M6 straps at 2.7 um take a quarter of M6
+over the macros).
+
+The repair at global route started again from -757 ps with 2,763 failing
+endpoints and was still running when this record was written.
 
 Not reached in this record: repair at global route, detailed routing, GDS
 and the top's sign-off run. The spine's SRAM stretch is the floorplan's
