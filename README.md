@@ -123,7 +123,10 @@ named above.
 - The top is not routed. Its global route reached no overflow only with M6
   and M7 unreduced, and read -804 ps of setup before repair, because the
   SRAM stretch of the spine (x = 40 to 200 um) leaves M6 as the only
-  horizontal layer for the western lanes' buses. The repair at global route,
+  horizontal layer for the western lanes' buses. Most of that slack is
+  clock skew: the router put clock nets on M2 and M3 where the tree had
+  assumed M5, and a trial with the clock held to M5 to M7 read -150 ps in
+  place of -272 ps (top-grt-1). The repair at global route,
   detailed routing, GDS, the top's sign-off run, flat timing, the combined
   drop and the top's own checks (Vt mix, floorplan on the routed top, scan
   shift of the final top netlist) follow it.
