@@ -244,11 +244,15 @@ ci-layout:
 	$(MAKE) --no-print-directory check-scan-lane check-scan-broken SCAN_LANE_DB=build/vr_lane/place/vr_lane.odb
 	signoff run signoff/vr_lane.toml --early build/vr_lane/place/vr_lane_global.odb \
 	  --out build/signoff/early_vr_lane
-	$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr abstract pdn
-	$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr check-floorplan \
-	  CHECK_DB=build/itapua_vr/pdn/itapua_vr.odb
-	signoff run signoff/itapua_vr.toml --early build/itapua_vr/synth/itapua_vr.v \
+	$(MAKE) --no-print-directory $(CI_TOP) abstract pdn
+	$(MAKE) --no-print-directory $(CI_TOP) check-floorplan CHECK_DB=build/itapua_vr_ci/pdn/itapua_vr.odb
+	signoff run signoff/itapua_vr.toml --early build/itapua_vr_ci/synth/itapua_vr.v \
 	  --out build/signoff/early_itapua_vr
+
+# CI does not route the lane: its top stages read the lane's views after the
+# clock tree, in a build folder of their own
+CI_TOP := DESIGN=itapua_vr BUILD_DIR=build/itapua_vr_ci \
+  LANE_DB=build/vr_lane/cts/vr_lane.odb LANE_ABSTRACT=build/vr_lane/abstract
 
 # =============================================================================
 # Full sign-off
@@ -282,8 +286,10 @@ signoff:
 	  check-floorplan CHECK_DB=build/vr_lane/final/vr_lane.odb CHECK_STAGE=final)
 	@$(call step,floorplan-top,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr \
 	  check-floorplan CHECK_DB=build/itapua_vr/final/itapua_vr.odb CHECK_STAGE=final)
-	@$(call step,clock-lane,$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane clock-report)
-	@$(call step,clock-top,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr clock-report)
+	@$(call step,clock-lane,$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane clock-report \
+	  CLOCK_DB=build/vr_lane/final/vr_lane.odb CLOCK_SPEF='build/signoff/vr_lane/parasitics/{CORNER}.spef')
+	@$(call step,clock-top,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr clock-report \
+	  CLOCK_DB=build/itapua_vr/final/itapua_vr.odb CLOCK_SPEF='build/signoff/itapua_vr/parasitics/{CORNER}.spef')
 	@$(call step,drop,$(MAKE) --no-print-directory check-drop)
 	@$(call step,flat-timing,$(MAKE) --no-print-directory flat-timing)
 	@! grep -q " FAIL " $(SUMMARY)

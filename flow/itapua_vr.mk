@@ -7,20 +7,21 @@
 # Lane abstract
 # =============================================================================
 
-# The top is built against the views of the lane after its clock tree, so
-# that it can start while the lane routes: the tree's insertion delay is in
-# the model, the wires are estimated. Sign-off and flat timing read the
-# lane's hand-off views (LANE_VIEWS), written from the routed lane, with
-# the LEF that the top was built with.
+# The top is built against the hand-off views of the routed lane (one
+# corner a session, extracted), which sign-off and flat timing read too.
+# CI, which does not route the lane, builds the top's early stages against
+# the views of the lane after its clock tree instead (LANE_DB and
+# LANE_ABSTRACT on the command line): those estimate the lane's wires.
 LANE_BUILD    := build/vr_lane
-LANE_DB       ?= $(LANE_BUILD)/cts/vr_lane.odb
-LANE_ABSTRACT ?= $(LANE_BUILD)/abstract
+LANE_DB       ?= $(LANE_BUILD)/final/vr_lane.odb
+LANE_ABSTRACT ?= $(LANE_BUILD)/views
 LANE_VIEWS    := $(LANE_BUILD)/views
 
-# The lane's mean clock insertion delay at SS, from its clock tree report
-# (make DESIGN=vr_lane clock-report). The clock tree stage reports each
-# lane's registers against the top's with it.
-LANE_INSERTION := 244
+# The lane's mean clock insertion delay at SS from the routed lane on the
+# sign-off parasitics (make DESIGN=vr_lane clock-report with the final
+# database). The clock tree stage reports each lane's registers against
+# the top's with it.
+LANE_INSERTION := 238
 export LANE_INSERTION
 LANE_LEF      := $(LANE_ABSTRACT)/vr_lane.lef
 LANE_LIB_SS   := $(LANE_ABSTRACT)/vr_lane_ss.lib
@@ -149,6 +150,12 @@ $(BUILD_DIR)/floorplan/$(DESIGN).odb: $(BUILD_DIR)/floorplan/level_inputs
 # back on M6 the global router left 11,390 overflows there; M6 and M7 are
 # given in full and M4 and M5 keep 0.1.
 ROUTING_LAYERS      := M2-M7
+# The tree was built with its wires estimated on M5. Free to use every
+# layer, the global router put clock nets on M2 and M3 through the SRAM
+# stretch, and a launching register's clock arrived 211 ps after its
+# capturing register's; held to M5 to M7, the same trial lost half as much.
+CLOCK_ROUTING_LAYERS := M5-M7
+export CLOCK_ROUTING_LAYERS
 ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.1 M5 0.1 M6 0.0 M7 0.0
 GDS_FILES           := $(CELL_GDS) $(LANE_BUILD)/final/vr_lane.gds
 GDS_ALLOW_EMPTY     := fake.*

@@ -86,10 +86,10 @@ reason = "lockup latches at the crossings between top and lane scan chains"
 # Lane partition
 # =============================================================================
 
-# The top is built with the LEF of the lane after its clock tree. The timing
-# views are written from the routed lane, one corner a session.
+# The top is built with the LEF and timing views of the routed lane, written
+# one corner a session.
 [[macro]]
 name = "vr_lane"
-lef  = "build/vr_lane/abstract/vr_lane.lef"
+lef  = "build/vr_lane/views/vr_lane.lef"
 gds  = "build/vr_lane/final/vr_lane.gds"
 lib  = { slow = "build/vr_lane/views/vr_lane_ss.lib", typical = "build/vr_lane/views/vr_lane_tt.lib", fast = "build/vr_lane/views/vr_lane_ff.lib" }

@@ -109,6 +109,8 @@ flat-timing-broken:
 # at SS, FF and TT. The top reads the lane's report, so the lane comes first.
 CLOCK_DB      ?= $(BUILD_DIR)/cts/$(DESIGN).odb
 CLOCK_SPEF    ?=
+# A routed level reads the parasitics of each corner: {CORNER} in CLOCK_SPEF
+# stands for SS, FF or TT.
 CLOCK_DIR     := $(TIMING_DIR)/clock
 CLOCK_CORNERS := SS FF TT
 
@@ -119,7 +121,7 @@ clock_lane = $(if $(filter itapua_vr,$(DESIGN)),CLOCK_LANE_REPORT=$(CLOCK_DIR)/v
 # clock_session CORNER DATABASE OUTPUT
 define clock_session
 	@CLOCK_DB=$(2) CLOCK_CORNER=$(1) CLOCK_OUT=$(3) CLOCK_SDC=$(SDC_FILE) \
-	  CLOCK_LIBS="$(call clock_libs,$(1))" $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) $(clock_lane) \
+	  CLOCK_LIBS="$(call clock_libs,$(1))" $(if $(CLOCK_SPEF),CLOCK_SPEF=$(subst {CORNER},$(1),$(CLOCK_SPEF))) $(clock_lane) \
 	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(TIMING_SCRIPTS)/clock_report.tcl \
 	  > $(3:.txt=.log) 2>&1 || { tail -n 5 $(3:.txt=.log); exit 2; }
 

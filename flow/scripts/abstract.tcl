@@ -72,14 +72,27 @@ if {[llength [get_ports -quiet clk]] != 1 || [llength [all_clocks]] != 1} {
 # Timing model
 # =============================================================================
 
-# The source latency stays out of the model
+# A routed block is extracted as sign-off extracts it: the technology LEF
+# gives the cuts no resistance, so they get the kit's via resistances (the
+# platform's RC script, in ohms) first. extract_parasitics does not annotate
+# the timer, so the parasitics pass through a SPEF file: without that, the
+# routed lane's views were timed without wires (WNS +104 ps at SS against
+# sign-off's +22 ps, and 181 ps of clock tree path against about 260).
+set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 if {$routed} {
+  dict for {layer ohms} $cut_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef_file $out_dir/${block_name}_$corner.spef
+  write_spef $spef_file
+  read_spef $spef_file
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+# The source latency stays out of the model
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model \

@@ -21,7 +21,14 @@ set_dont_use $::env(DONT_USE)
 # Global routing
 # =============================================================================
 
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+# The clock tree was built with its wires estimated on M5. A level whose
+# clock nets would otherwise take the lower layers through congested
+# stretches holds them to CLOCK_ROUTING_LAYERS.
+set clock_layers $::env(ROUTING_LAYERS)
+if {[info exists ::env(CLOCK_ROUTING_LAYERS)] && $::env(CLOCK_ROUTING_LAYERS) ne ""} {
+  set clock_layers $::env(CLOCK_ROUTING_LAYERS)
+}
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $clock_layers
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
