@@ -552,17 +552,19 @@ by that delay. The SRAM clock pins hang on the register tree.
 
 The lane's insertion delay targets are given in the following table. They
 are the mean arrival at the lane's registers from the first cell of its
-tree, with wires estimated after the tree (run lane-route-1). The tree
-builder of the top reads them from the clock tree path arcs of the lane's
-views.
+tree: after the tree with wires estimated on M5 (run lane-route-1, commit
+3d22b67), and on the routed lane with the sign-off parasitics (project
+clock report, same database). The tree builder of the top reads the
+insertion from the clock tree path arcs of the routed lane's views.
 
-==========  ====================  ==========
-Corner      Mean insertion (ps)   Skew (ps)
-==========  ====================  ==========
-SS          244                   22
-TT          178                   20
-FF          141                   18
-==========  ====================  ==========
+==========  ========================  ========================
+Corner      After the tree (ps)       Routed (ps)
+            mean / skew               mean / skew
+==========  ========================  ========================
+SS          244 / 22                  238 / 21
+TT          178 / 20                  177 / 20
+FF          141 / 18                  143 / 19
+==========  ========================  ========================
 
 Every lane port is registered on both sides. The top's side of each lane
 port is given 60% of the period, for its register and up to 300 um of
