@@ -42,15 +42,19 @@ add_pdn_connect -grid lanes -layers {M5 M6}
 # SRAMs
 # =============================================================================
 
-# The SRAM supply pins run along M4. Over each macro a finer mesh of M5, M6
-# and M7 straps, at a fifth and a half of the core pitches, carries the
-# current of the SRAM cluster (about 4 W/mm2 over the tile store) up to the
-# M8 straps, which cross every macro.
+# The SRAM supply pins run along M4. Over each macro a finer mesh of M5 and
+# M7 straps, at a fifth and a half of the core pitches, and M6 straps at the
+# core pitch carry the current of the SRAM cluster (about 4 W/mm2 over the
+# tile store) up to the M8 straps, which cross every macro. M6 is the only
+# horizontal signal layer over the SRAMs, since they block M1 to M4: with
+# M6 straps at 2.7 um the top's global route needed 39 to 41 iterations,
+# and its detours cost -931 ps of setup and -664 ps of hold before repair;
+# at 5.4 um it needed 28 and cost -577 ps and -166 ps.
 define_pdn_grid -macro -name srams -cells {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} \
   -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
 
 add_pdn_stripe -grid srams -layer M5 -width 0.12  -spacing 0.072 -pitch 1.08 -offset 0.54
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.6
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.6
 add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4  -offset 0.6
 
 add_pdn_connect -grid srams -layers {M4 M5}
