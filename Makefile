@@ -10,6 +10,9 @@ SHELL       := /bin/bash
 
 DESIGN      ?= vr_lane
 NUM_THREADS ?= 8
+# Detailed routing of the top runs on 12 threads, since it is most of the
+# top's run time; the count is pinned and in the route stage's stamp.
+ROUTE_THREADS := $(if $(filter itapua_vr,$(DESIGN)),12,$(NUM_THREADS))
 BUILD_DIR   ?= build/$(DESIGN)
 
 YOSYS    ?= yosys
@@ -112,7 +115,7 @@ $(BUILD_DIR)/grt/inputs: $(BUILD_DIR)/cts/inputs FORCE
 	@$(call stamp,,$< flow/scripts/grt.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
 
 $(BUILD_DIR)/route/inputs: $(BUILD_DIR)/grt/inputs FORCE
-	@$(call stamp,,$< flow/scripts/route.tcl $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
+	@$(call stamp,$(filter-out $(NUM_THREADS),$(ROUTE_THREADS)),$< flow/scripts/route.tcl $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
 
 $(BUILD_DIR)/final/inputs: $(BUILD_DIR)/route/inputs FORCE
 	@$(call stamp,$(CELL_GDS) $(KLAYOUT_TECH) $(GDS_FILES),$< flow/scripts/final.tcl flow/scripts/gds.py flow/scripts/layout_image.py $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
@@ -125,7 +128,7 @@ $(BUILD_DIR)/ci/inputs: $(BUILD_DIR)/place/global_inputs FORCE
 # =============================================================================
 
 # openroad STAGE SCRIPT: run one OpenROAD script, keep its log and run time
-openroad = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/scripts/$(2).tcl \
+openroad = $(OPENROAD) -no_init -no_splash -threads $(or $(3),$(NUM_THREADS)) -exit flow/scripts/$(2).tcl \
              > $(BUILD_DIR)/$(1)/$(2).log 2>&1 || { tail -n 30 $(BUILD_DIR)/$(1)/$(2).log; exit 1; }
 timed = /usr/bin/time -f "%e s, %M kB" -o $(BUILD_DIR)/$(1)/$(2).time
 
@@ -168,7 +171,7 @@ $(GRT_DB): $(BUILD_DIR)/grt/inputs $(CTS_DB)
 	@grep -A3 -E "^Global route, (before|after)" $(BUILD_DIR)/grt/grt.log
 
 $(ROUTE_DB): $(BUILD_DIR)/route/inputs $(GRT_DB)
-	$(call timed,route,route) env FLOW_CORNERS="$(REPAIR_CORNERS)" $(call openroad,route,route)
+	$(call timed,route,route) env FLOW_CORNERS="$(REPAIR_CORNERS)" $(call openroad,route,route,$(ROUTE_THREADS))
 	@grep -E "DRT-0199|Number of violations" $(BUILD_DIR)/route/route.log | tail -n 2
 
 $(FINAL_DB): $(BUILD_DIR)/final/inputs $(ROUTE_DB)

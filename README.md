@@ -42,7 +42,7 @@ Targets against measured results are given below. Each figure names its run
 | Lane static drop | 0.3% | 0.131% (0.92 mV) | lane-route-1, 3d22b67 | met |
 | Lane DRC, LVS, routing | clean | 0 violations, LVS by trace pass | lane-route-1, 3d22b67 | met |
 | Lane clock | slew 60 ps at TT | latency 267 ps, skew 21 ps, slew 27.5 ps at SS | lane-route-1, 3d22b67 | met |
-| Lane insertion delay | a lane target | SS 244, TT 178, FF 141 ps | lane-route-1, 3d22b67 | recorded |
+| Lane insertion delay | a lane target | after the tree SS 244, TT 178, FF 141 ps; routed SS 238, TT 177, FF 143 ps | lane-route-1, 3d22b67 (routed: clock report on its sign-off parasitics) | recorded |
 | Lane Vt mix | SLVT at most 35%, RVT at least 30% | 82.7% RVT, 16.5% LVT, 0.8% SLVT; 17.8 uW leakage at TT | lane-route-1, 3d22b67 | met |
 | Lane utilization | 56% | 50.5% routed (15% growth allowed, 5% seen) | lane-route-1, 3d22b67 | missed, outline re-derived |
 | Outline | 3:2 | 484.704 x 324.000 um (1.496); proposed 465.696 x 311.040 um | top-place-3; specification 12 | met |
@@ -77,13 +77,6 @@ project's sign-off command, required), Yosys, OpenROAD, Verilator, Icarus
 Verilog, KLayout and Python 3, with OpenROAD-flow-scripts' ASAP7 platform in
 `$FLOW_HOME/platforms/asap7`, used in place.
 
-## Tools
-
-The project needs the installed tools of the ASAP7 machine: `signoff` (the
-project's sign-off command, required), Yosys, OpenROAD, Verilator, Icarus
-Verilog, KLayout and Python 3, with OpenROAD-flow-scripts' ASAP7 platform in
-`$FLOW_HOME/platforms/asap7`, used in place.
-
 ## Commands
 
 The test command is `make ci`. It runs, side by side:
@@ -103,8 +96,8 @@ Other targets:
 | Command | Result |
 |---|---|
 | `make DESIGN=vr_lane` | The lane from RTL to GDS (`build/vr_lane/final`) |
-| `make DESIGN=itapua_vr lane-views` | The routed lane's timing views, one corner a session |
-| `make DESIGN=itapua_vr` | The top from RTL to GDS, built on the lane's views after its clock tree |
+| `make DESIGN=itapua_vr lane-views` | The routed lane's timing views, one corner a session, extracted as sign-off extracts |
+| `make DESIGN=itapua_vr` | The top from RTL to GDS, built on the routed lane's views |
 | `make signoff` | Both levels to GDS, both sign-off runs and every own check, with a summary in `build/signoff/summary.txt` |
 | `make check-xprop`, `check-scan-lane`, `check-scan-top` | Four-state simulation, gate-level scan shift |
 | `make DESIGN=... check-vt`, `check-floorplan`, `clock-report` | Vt mix and leakage, floorplan and scan targets, clock tree report |
