@@ -82,6 +82,13 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches at the crossings between top and lane scan chains"
 
+# m_axis_tuser[15] is reserved and always 0 (specification section 2.3), so
+# the final netlist drives it from a tie cell.
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tuser[15]"]
+reason = "reserved bit of the output stream's user field, 0 by the specification (section 2.3)"
+
 # =============================================================================
 # Lane partition
 # =============================================================================

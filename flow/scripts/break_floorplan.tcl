@@ -148,7 +148,7 @@ if {"scan_tie" in $damages} {
 # First lockup latch bypassed: the lane's scan input taken from the latch's D
 if {"lockup" in $damages} {
   foreach inst [$block getInsts] {
-    if {[string match DLLx1_* [[$inst getMaster] getName]]} {
+    if {[string match DLLx* [[$inst getMaster] getName]]} {
       break
     }
   }

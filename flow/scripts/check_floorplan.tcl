@@ -436,7 +436,8 @@ if {!$has_chains} {
         latch {
           set latches {}
           foreach load $loads {
-            if {[string match *dbITerm $load] && [string match DLLx1_* [[[$load getInst] getMaster] getName]] &&
+            # Lockups are stitched as DLLx1; timing repair may resize them
+            if {[string match *dbITerm $load] && [string match DLLx* [[[$load getInst] getMaster] getName]] &&
                 [[$load getMTerm] getName] eq "D"} {
               lappend latches [$load getInst]
             }
