@@ -82,9 +82,11 @@ The findings of both reviews are listed in the following table.
      - serious
      - Drop split 1.7% top and 0.3% lane; denser mesh and bumps over the
        SRAM pairs.
-     - Lane sign-off drop 0.131% against its 0.3% (lane-route-1), so the
-       placement estimates were pessimistic; the top's and the combined
-       drop wait for the top's sign-off run
+     - Lane sign-off drop 0.131% against its 0.3% (lane-route-1). Top
+       sign-off drop 3.14% on VDD and 3.46% on VSS against its 1.7%
+       (top-route-1), worst at the east SRAM pair; combined with the
+       lane's, COMBINED_DROP. Open: the SRAM grid and the sources over
+       the SRAM pairs need rework
    * - R10
      - The timing budget assumed 60 ps clock to output instead of about
        110 ps, so stages start 55 ps short.
@@ -92,18 +94,22 @@ The findings of both reviews are listed in the following table.
      - Register-to-register budget of about 700 ps and 25 gate levels.
      - Placed timing at SS with scan flip-flops: lane -16.8 ps
        (lane-place-1), top -31.4 ps (top-place-2); routed lane +22.4 ps at
-       SS with extracted wires (lane-route-1)
+       SS with extracted wires (lane-route-1); routed top -255.9 ps at SS
+       (top-route-1), with flat timing -285.4 ps on the broadcast into the
+       lanes. Open: the top's routed clock skew (298 ps) takes most of it
    * - R11
      - The lanes' clock insertion delay is missing from the clock plan, so
        every boundary pair needs hold buffers.
      - moderate
      - Lane insertion delay is a lane target; the top taps each lane's
        ``clk`` earlier by it.
-     - Lane insertion 244 ps at SS; the top's tree puts every lane's
-       registers within -8 to +20 ps of the top's mean arrival at SS
-       (top-grt-1). Hold buffers: lane 2,327 (lane-route-1), top 4,686
-       after its tree (top-grt-1). Flat timing waits for the top's
-       sign-off run
+     - Lane insertion 244 ps at SS after its tree, 238 ps routed. The
+       top's tree put every lane's registers within -47 to -22 ps of the
+       top's mean arrival at SS after the tree, and -70 to +30 ps once
+       routed (top-route-1). Flat hold across the lane boundary at FF:
+       +27.2 ps top to lane, +3.3 ps lane to top, no miss (top-route-1);
+       inside the top -116.7 ps. Hold buffers: lane 2,327 (lane-route-1),
+       top 6,667 (top-route-1)
    * - R12
      - Under output back-pressure the crossing rate on two-edge paths
        collapses to about 1.

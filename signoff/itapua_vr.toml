@@ -36,6 +36,14 @@ modes      = ["shift"]
 input_pct  = [0, 60]
 output_pct = [0, 60]
 
+# In func the scan ports carry no function, and the SDC gives them the same
+# 60% budget as in shift, so that the chains' end segments stay timed.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 60]
+output_pct = [0, 60]
+
 # =============================================================================
 # Macros
 # =============================================================================
@@ -68,11 +76,8 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "reset input from outside, two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the synchronizer, and the tester holds rst_n high while it shifts"
+# In shift the SDC times rst_n as a synchronous input with the tester's
+# budget (test_mode bypasses the synchronizer), so it is no crossing there.
 
 # Each top chain passes a lane chain between two latches that open on the
 # low phase, so that the lane's clock may arrive late or early by up to half
