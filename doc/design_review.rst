@@ -85,7 +85,8 @@ The findings of both reviews are listed in the following table.
      - Lane sign-off drop 0.131% against its 0.3% (lane-route-1). Top
        sign-off drop 3.14% on VDD and 3.46% on VSS against its 1.7%
        (top-route-1), worst at the east SRAM pair; combined with the
-       lane's, COMBINED_DROP. Open: the SRAM grid and the sources over
+       lane's, 3.27% on VDD and 3.59% on VSS against 2% (make
+       check-drop, fails). Open: the SRAM grid and the sources over
        the SRAM pairs need rework
    * - R10
      - The timing budget assumed 60 ps clock to output instead of about

@@ -16,9 +16,14 @@ The routed lane, cells coloured by Vt, M5 in orange (run lane-route-1).
 
 The lane, `vr_lane`, is signed off: `signoff run signoff/vr_lane.toml` gives
 SIGNOFF PASS (run lane-route-1 with the backlog test, commit 3d22b67). The
-top, `itapua_vr`, is not signed off: it has been built through its clock
-tree and global routing (run top-grt-1), and its detailed routing, GDS and
-full sign-off run are the next work.
+top, `itapua_vr`, is routed to GDS and has had its first full sign-off run
+(run top-route-1, flow of commit 8a4f868): SIGNOFF FAIL. DRC, LVS, routing,
+grid, power and levels pass; slack, clocks, electrical, IR drop, one reset
+crossing, gate-level simulation, the RTL proof, the record and the size
+bound are open, each a row in `signoff/pending` with its figure and cause.
+The routed clock tree (298 ps of skew at SS) is the main cause of the timing
+misses. The lane inputs that the scan stitch rewires are a `tool:` row,
+with the project's gate-level scan shift standing in.
 
 The RTL is frozen (specification section 12), with the outline for the next
 pass derived from the routed lane. The freeze was declared before the top was
@@ -48,13 +53,16 @@ Targets against measured results are given below. Each figure names its run
 | Outline | 3:2 | 484.704 x 324.000 um (1.496); proposed 465.696 x 311.040 um | top-place-3; specification 12 | met |
 | Channels | at most 12 um | 10.368 um | top-place-3, 45f6bbb | met |
 | Keep-out | 20 x 20 um, north half, no cells, no routing below M5 | 20.088 x 20.250 um, blockages on M1 to M4 | top-place-3, 45f6bbb | met at placement |
-| Top timing after the clock tree | met at SS and FF | setup -100.1 ps at SS, hold +9.0 ps at FF (estimated wires) | top-grt-1, 5bb02de | open |
-| Top global route | no overflow | 0 overflow after 50 iterations; setup -804 ps before repair | top-grt-1, 5bb02de | open |
-| Top clock | lanes level with the top's registers | lane registers -8 to +20 ps at SS; top skew 87 ps at SS | top-grt-1, 5bb02de | open (skew) |
-| Top hold buffers | few at the boundary | 4,686 after the tree | top-grt-1, 5bb02de | recorded |
-| Static drop, combined | 2% per rail | lane 0.131%; top not run | lane-route-1, 3d22b67 | open |
-| Top DRC, LVS, routing, drop, Vt mix | sign-off | not run | | open |
-| Flat timing across the hierarchy | met | not run (needs the top's sign-off outputs) | | open |
+| Top timing after the clock tree | met at SS and FF | setup -55.8 ps at SS, hold +5.7 ps at FF (estimated wires) | top-route-1, 8a4f868 | open |
+| Top global route | no overflow | 0 overflow after 28 iterations; setup -577 ps before repair, -240 ps after | top-route-1, 8a4f868 | open (timing) |
+| Top routed timing | met at SS and FF | setup -255.9 ps at SS, hold -117.9 ps at FF (sign-off) | top-route-1, 8a4f868 | open, in signoff/pending |
+| Top clock | lanes level with the top's registers | routed: lanes -70 to +30 ps at SS, top skew 298 ps, clock slew 192 ps at TT | top-route-1, 8a4f868 | open, in signoff/pending |
+| Top hold buffers | few at the boundary | 6,667 in the final netlist | top-route-1, 8a4f868 | recorded |
+| Top DRC, LVS, routing | clean | 0 violations, LVS pass, 0 router violations | top-route-1, 8a4f868 | met |
+| Top static drop | 1.7% | 3.14% VDD, 3.46% VSS | top-route-1, 8a4f868 | open, in signoff/pending |
+| Static drop, combined | 2% per rail | 3.27% VDD, 3.59% VSS (make check-drop) | top-route-1, 8a4f868 | open |
+| Top Vt mix | SLVT at most 35%, RVT at least 30% | 94.6% RVT, 4.5% LVT, 1.0% SLVT; 21.3 uW cell leakage at TT | top-route-1, 8a4f868 | met |
+| Flat timing across the hierarchy | met | setup -285.4 ps at SS (broadcast into lanes); boundary hold +27.2 / +3.3 ps at FF | top-route-1, 8a4f868 | open (setup) |
 
 ## Layout of the repository
 
@@ -97,7 +105,7 @@ Other targets:
 |---|---|
 | `make DESIGN=vr_lane` | The lane from RTL to GDS (`build/vr_lane/final`) |
 | `make DESIGN=itapua_vr lane-views` | The routed lane's timing views, one corner a session, extracted as sign-off extracts |
-| `make DESIGN=itapua_vr` | The top from RTL to GDS, built on the routed lane's views |
+| `make DESIGN=itapua_vr` | The top from RTL to GDS, built on the routed lane's views (about 2.5 h at 8 threads, detailed routing at 12) |
 | `make signoff` | Both levels to GDS, both sign-off runs and every own check, with a summary in `build/signoff/summary.txt` |
 | `make check-xprop`, `check-scan-lane`, `check-scan-top` | Four-state simulation, gate-level scan shift |
 | `make DESIGN=... check-vt`, `check-floorplan`, `clock-report` | Vt mix and leakage, floorplan and scan targets, clock tree report |
