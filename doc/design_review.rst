@@ -98,8 +98,11 @@ The findings of both reviews are listed in the following table.
        (lane-place-1), top -31.4 ps (top-place-2); routed lane +22.4 ps at
        SS with extracted wires (lane-route-1); routed top -255.9 ps at SS
        (top-route-1), with flat timing -285.4 ps on the broadcast into the
-       lanes; -248 ps register to register in top-route-2. Open: the top's
-       routed clock skew (298 ps, then 213 ps) takes most of it
+       lanes; -248 ps register to register in top-route-2, with flat
+       timing -285.6 ps (-169.9 ps on the broadcast into lanes 3 and 7).
+       Open: the top's routed clock skew (298 ps, then 213 ps) takes most
+       of it; in top-route-2 the gated u_active_edges branch arrives 141 ps
+       late at SS, and hold buffers for it sit on the critical paths
    * - R11
      - The lanes' clock insertion delay is missing from the clock plan, so
        every boundary pair needs hold buffers.
@@ -111,8 +114,10 @@ The findings of both reviews are listed in the following table.
        top's mean arrival at SS after the tree, and -70 to +30 ps once
        routed (top-route-1). Flat hold across the lane boundary at FF:
        +27.2 ps top to lane, +3.3 ps lane to top, no miss (top-route-1);
-       inside the top -116.7 ps. Hold buffers: lane 2,327 (lane-route-1),
-       top 6,667 (top-route-1), 7,421 (top-route-2)
+       inside the top -116.7 ps. In top-route-2: +4.4 ps top to lane,
+       +6.8 ps lane to top, no miss; inside the top -108.5 ps. Hold
+       buffers: lane 2,327 (lane-route-1), top 6,667 (top-route-1), 7,421
+       (top-route-2)
    * - R12
      - Under output back-pressure the crossing rate on two-edge paths
        collapses to about 1.

@@ -22,7 +22,9 @@ LANE_VIEWS    := $(LANE_BUILD)/views
 # database). The clock tree stage reports each lane's registers against
 # the top's with it.
 LANE_INSERTION := 238
-export LANE_INSERTION
+# The same at FF, for the post-route repair stage's lane taps
+LANE_INSERTION_FF := 143
+export LANE_INSERTION LANE_INSERTION_FF
 LANE_LEF      := $(LANE_ABSTRACT)/vr_lane.lef
 LANE_LIB_SS   := $(LANE_ABSTRACT)/vr_lane_ss.lib
 LANE_LIB_FF   := $(LANE_ABSTRACT)/vr_lane_ff.lib
@@ -162,6 +164,13 @@ ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.1 M5 0.1 M6 0.0 M7 0.0
 # and hold -118 ps at sign-off), so the routed top is extracted and repaired
 # in a stage of its own before fill.
 ECO_STAGE           := eco
+# Its clock steps (clock gates on earlier taps, delay ahead of early lanes,
+# larger leaf buffers where clock pins' slew at SS exceeds ECO_CLOCK_SLEW)
+# are off: the nets that they touch came out of the new route with long
+# detours (runs/top-route-2.rst)
+ECO_CLOCK           := 0
+ECO_CLOCK_SLEW      := 60
+export ECO_CLOCK ECO_CLOCK_SLEW
 GDS_FILES           := $(CELL_GDS) $(LANE_BUILD)/final/vr_lane.gds
 GDS_ALLOW_EMPTY     := fake.*
 

@@ -83,30 +83,65 @@ check-scan-top (final)     SCAN PASS, 32 of 32 chains
 check-vt (final)           PASS: RVT 94.3%, LVT 4.8%, SLVT 0.9%; cell leakage
                            20.7 uW at TT
 check-drop                 PASS: 1.014% VDD, 1.145% VSS over both levels (2%)
-flat-timing                not finished when this record was written
+flat-timing                FAIL (setup): func SS -285.6 ps over all paths,
+                           -169.9 ps top to lane (u_broadcast.bc_x into lanes 3
+                           and 7, 130 endpoints), -44.1 ps lane to top (220);
+                           hold at FF -108.5 ps inside the top, +4.4 ps top to
+                           lane, +6.8 ps lane to top (no boundary miss); shift
+                           setup +690.3 ps SS; 5 min a corner
 =========================  =====================================================
 
 Post-route repair trials
 ========================
 
-Run on the routed database of top-route-1 (flow/scripts/eco.tcl):
-extraction as sign-off extracts gave exactly sign-off's -255.91 ps, -118.99
-ps and 719 slew pins; repair took setup to -145 ps and hold to +12 ps
-(1,576 hold buffers). Routing the result failed three ways: the
-incremental global route of all touched nets ran over an hour; with
-five iterations it finished, but the detailed router found thousands of
-nets whose pins its guides missed ("pin not visited") and crashed; with
-the resized cells' nets forced dirty the same happened on untouched nets.
-A trial that removes every signal wire and routes the block again on its
-guides is running. On top-route-2 the stage stopped in legalization with
-every other cell locked (DPL-0036).
+All on the routed database of top-route-2 unless named, each with
+flow/scripts/eco.tcl of the time, at 12 threads. The stage extracts the
+routed database as sign-off does (its figures before repair: -248.44 ps
+setup at SS register to register and 493 slew pins, as sign-off;
+-109.70 ps hold at FF against sign-off's -109.76 ps), repairs on those parasitics, legalizes and routes again.
+
+- On top-route-1: repair took setup to -145 ps and hold to +12 ps (1,576
+  hold buffers). Routing only the touched nets failed: the incremental
+  global route ran over an hour with its default iterations; with five, the
+  detailed router found thousands of nets whose pins its guides missed
+  ("pin not visited") and crashed. With every wire removed and the block
+  routed again on its guides it routed clean in 80 min, but legalization
+  had moved registers, and their clock nets came out of the new route with
+  long detours: -573.6 ps setup, -178.7 ps hold (a clock pin slew of
+  301 ps).
+- Clock diagnosis on top-route-2's sign-off parasitics: the gated branch of
+  ``u_active_edges`` (1,541 registers) arrives 141 ps after the top's
+  ungated registers at SS and 102 ps at FF; its clock gate hangs on the
+  lanes' leaf net (``clknet_leaf_4_clk``) behind two delay buffers and a
+  40 um wire. That lateness is what the flow's hold buffers answered
+  (ten in series on ``u_active_edges.valid[2]``, 300 ps at SS, ahead of the
+  fork to the functional paths), and it gives the -248 ps register to
+  register and the -110 ps scan-input hold.
+- Clock steps added to the stage: each clock gate whose registers arrive
+  over 30 ps off the mean moves to the clock net within 60 um that brings
+  them closest (three gates moved), early lanes get clock buffers ahead of
+  ``clk`` (ten buffers, lanes 1, 2, 3, 5, 6, 7), leaf buffers whose pins
+  exceed 60 ps of slew at SS grow a size (54), and hold buffers on failing
+  setup paths that hold no longer needs go (264). The repair's estimate
+  on the routed parasitics then read +10.0 ps setup and +12.0 ps hold
+  (377 hold buffers, 199 slew pins).
+- Keeping the clock nets' wires while routing the rest again: the detailed
+  router broke 77, then 64 kept clock nets ("pin not visited", DRT-0206)
+  after its first iteration, in two trials.
+- Removing every wire: routed with 0 violations (79 min for the stage, 70
+  of them in detailed routing, 20 GB), but the
+  clock nets that the clock steps touched came out of the new route with
+  long detours (the grown leaf buffer of the lanes' net 267 ps at FF, a
+  clock pin slew of 315 ps): -517.6 ps setup, -368.7 ps hold after routing.
+  The clock steps are therefore off in the flow (ECO_CLOCK = 0).
 
 Next work
 =========
 
 - Clock: the gated slot_clk branch and the spine's long clock nets detour
   in global routing; route the clock first or give the spine height.
-- Post-route repair: finish the full-reroute variant and unlock the
-  neighbours of new cells.
-- rtl: why the kept resolve_clear made more registers differ.
+- Post-route repair: route the clock nets that its clock steps touch
+  without detours (global route of those nets alone, ahead of the rest),
+  or move the clock gates before global routing.
+- rtl: the scan stitch breaks the proof (bisection in signoff/pending).
 - The single M4 spacing at (169.91, 179.26) um.

@@ -36,13 +36,13 @@ modes      = ["shift"]
 input_pct  = [0, 60]
 output_pct = [0, 60]
 
-# In func the scan ports carry no function. The scan inputs keep the
-# shift budget of 60%; the scan outputs take none of the period outside, so
-# that a chain's last flip-flop sets no limit in func (shift times them).
+# In func the scan ports carry no function. The scan inputs and outputs
+# take 5% of the period outside, so that neither a chain's first nor its
+# last flip-flop sets a limit in func (shift times them with 60%).
 [[timing.port]]
 name       = "scan_in*"
 modes      = ["func"]
-input_pct  = [0, 60]
+input_pct  = [0, 5]
 output_pct = [0, 60]
 
 [[timing.port]]
@@ -55,7 +55,7 @@ output_pct = [0, 60]
 name       = "scan_out*"
 modes      = ["func"]
 input_pct  = [0, 60]
-output_pct = [0, 0]
+output_pct = [0, 5]
 
 # =============================================================================
 # Macros

@@ -105,20 +105,25 @@ set_input_delay  {*}$outside -min 0               [get_ports m_axis_tready]
 
 # Clock, reset and test, south edge. In func, rst_n is asynchronous and
 # has only the bound set below; in shift the tester drives it like any input.
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set test_inputs [get_ports {scan_en test_mode}]
 if {$sdc_mode ne "func"} {
-  set test_inputs [get_ports {rst_n scan_en test_mode scan_in*}]
+  set test_inputs [get_ports {rst_n scan_en test_mode}]
 }
 set_input_delay  {*}$outside -max $test_budget $test_inputs
 set_input_delay  {*}$outside -min 0            $test_inputs
-# In func the scan outputs carry no function: they get none of the period
-# outside (the specification's budget allows 0 to 60%), so that a chain's
-# last flip-flop, however late its clock, sets no limit there. Shift times
-# them with the tester's 60%.
-set scan_out_budget $test_budget
+# In func the scan ports carry no function: they get 5% of the period
+# outside (the specification's budget allows 0 to 60%), so that neither a
+# chain's first flip-flop nor its last, however late its clock, sets a
+# limit there. A budget of exactly 0 failed sign-off's port budget check,
+# which counts from the mean clock arrival. Shift times them with the
+# tester's 60%.
+set scan_budget $test_budget
 if {$sdc_mode eq "func"} {
-  set scan_out_budget 0
+  set scan_budget [expr {round(0.05 * $sdc_period)}]
 }
+set_input_delay  {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0            [get_ports scan_in*]
+set scan_out_budget $scan_budget
 set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0            [get_ports scan_out*]
 

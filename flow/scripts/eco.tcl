@@ -1,15 +1,24 @@
 # -----------------------------------------------------------------------------
 # eco.tcl
-# Repair on the extracted routed database, and an incremental route
+# Clock balance and repair on the extracted routed database, and a new
+# detailed route
 # -----------------------------------------------------------------------------
 
 # The global router detours some nets after repair has judged them on their
 # estimates: on the top, scan and broadcast nets over the slew limit and
 # clock branches that arrive later than the tree planned. This stage
-# extracts the routed database as sign-off does, repairs slew, capacitance,
-# setup and hold on those parasitics, legalizes the new and resized cells,
-# drops the wires of every net whose pins changed or moved, routes those
-# nets again and extracts once more to report the result.
+# extracts the routed database as sign-off does, and on those parasitics
+# (the first four steps only with ECO_CLOCK = 1)
+#   - hangs each clock gate whose registers arrive late on an earlier
+#     branch of the tree,
+#   - puts clock buffers ahead of each lane whose registers arrive early,
+#   - grows the clock buffers of leaf nets whose pins' slew is over the
+#     limit,
+#   - removes hold buffers that a late clock gate called for and that now
+#     cost setup without serving hold,
+#   - repairs slew, capacitance, setup and hold,
+# then legalizes the new and resized cells, routes every net again on its
+# guides and extracts once more to report the result.
 
 set design  $::env(DESIGN)
 set out_dir $::env(BUILD_DIR)/eco
@@ -100,6 +109,349 @@ foreach net [$block getNets] {
   dict set net_state [$net getName] [eco::net_pins $net]
 }
 
+# The clock steps below (ECO_CLOCK = 1) move clock pins and grow clock
+# buffers, and the nets that they touch must be routed again. In a trial on
+# run top-route-2 the detailed router routed those clock nets on the
+# incremental global route's guides with long detours (a grown leaf buffer
+# 267 ps at FF, a clock pin slew of 315 ps), and the routed result was far
+# worse than the repair's estimate, so the level leaves them off.
+if {$::env(ECO_CLOCK)} {
+# =============================================================================
+# Clock gates
+# =============================================================================
+
+# A clock gate whose registers arrive well after the top's other registers
+# makes every path into them a hold risk at the fast corner, and the flow's
+# hold buffers on those paths then cost setup at the slow corner. The
+# global router's detours decide this, after the tree builder has balanced
+# on estimates. Each such gate is hung on the clock net, within reach, that
+# brings its registers closest to the others' mean arrival at both corners;
+# clock buffers that no longer drive anything go.
+proc eco::pin {iterm} {
+  sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc eco::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc eco::is_clock_buffer {inst} {
+  string match BUF* [[$inst getMaster] getName]
+}
+# Clock sinks below a net, through clock buffers
+proc eco::sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[eco::is_clock_buffer $inst]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend found {*}[eco::sinks $out]
+      }
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+# Late arrival at the slow corner and early arrival at the fast corner, ps
+proc eco::late {iterm} {
+  get_property [eco::pin $iterm] arrival_max_rise
+}
+proc eco::early {iterm} {
+  get_property [eco::pin $iterm] arrival_min_rise
+}
+proc eco::mean {values} {
+  expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+}
+proc eco::centre {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
+
+set gates {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+    foreach iterm [eco::sinks [[$inst findITerm GCLK] getNet]] {
+      dict set gated [eco::pin $iterm] 1
+    }
+  }
+}
+set late_free {}
+set early_free {}
+foreach pin [all_registers -clock_pins] {
+  if {![dict exists $gated $pin]} {
+    lappend late_free [get_property $pin arrival_max_rise]
+    lappend early_free [get_property $pin arrival_min_rise]
+  }
+}
+set target_late  [eco::mean $late_free]
+set target_early [eco::mean $early_free]
+puts [format "eco.tcl: %d ungated registers, mean clock arrival %.1f ps slow, %.1f ps fast" \
+  [llength $late_free] $target_late $target_early]
+
+# Candidate taps: outputs of clock buffers that the clock reaches through
+# buffers only, each with its arrival at both corners
+set taps {}
+foreach inst [$block getInsts] {
+  if {![eco::is_clock_buffer $inst]} {
+    continue
+  }
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} {
+    continue
+  }
+  set up $inst
+  set free 1
+  while {1} {
+    set in [[$up findITerm A] getNet]
+    if {$in eq "NULL"} {
+      set free 0
+      break
+    }
+    if {[llength [$in getBTerms]] > 0} {
+      break
+    }
+    set driver [eco::driver $in]
+    if {$driver eq "" || ![eco::is_clock_buffer [$driver getInst]]} {
+      set free 0
+      break
+    }
+    set up [$driver getInst]
+  }
+  if {$free} {
+    set y [$inst findITerm Y]
+    lappend taps [list $out [eco::centre $inst] [eco::late $y] [eco::early $y]]
+  }
+}
+
+# A gate within 30 ps of the mean at both corners stays; a tap is at most
+# 60 um away, and its wire to the gate is counted at 0.5 ps/um.
+set tap_reach   60.0
+set tolerance   30.0
+set wire_delay  0.5
+set clock_moves 0
+foreach gate $gates {
+  set clk [$gate findITerm CLK]
+  set sinks [eco::sinks [[$gate findITerm GCLK] getNet]]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set late_off  [expr {[eco::mean [lmap s $sinks {eco::late $s}]] - $target_late}]
+  set early_off [expr {[eco::mean [lmap s $sinks {eco::early $s}]] - $target_early}]
+  set now_cost [expr {max(abs($late_off), abs($early_off))}]
+  puts [format "eco.tcl: %s, %d registers, %+.1f ps slow, %+.1f ps fast" \
+    [$gate getName] [llength $sinks] $late_off $early_off]
+  if {$now_cost <= $tolerance} {
+    continue
+  }
+  lassign [eco::centre $gate] gx gy
+  set clk_late  [eco::late $clk]
+  set clk_early [eco::early $clk]
+  set old_net [$clk getNet]
+  set best ""
+  set best_cost $now_cost
+  foreach tap $taps {
+    lassign $tap net centre tap_late tap_early
+    lassign $centre tx ty
+    set distance [expr {abs($tx - $gx) + abs($ty - $gy)}]
+    if {$net eq $old_net || $distance > $tap_reach} {
+      continue
+    }
+    set shift_late  [expr {$tap_late  + $wire_delay * $distance - $clk_late}]
+    set shift_early [expr {$tap_early + $wire_delay * $distance - $clk_early}]
+    set cost [expr {max(abs($late_off + $shift_late), abs($early_off + $shift_early))}]
+    if {$cost < $best_cost - $tolerance / 2.0} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    puts "eco.tcl:   no better tap within $tap_reach um"
+    continue
+  }
+  set new_net [lindex $best 0]
+  $clk disconnect
+  $clk connect $new_net
+  incr clock_moves
+  puts [format "eco.tcl:   CLK from %s to %s, expected within %.1f ps" \
+    [$old_net getName] [$new_net getName] $best_cost]
+  # The buffers that drove only this gate go
+  set net $old_net
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [eco::driver $net]
+    if {$driver eq "" || ![eco::is_clock_buffer [$driver getInst]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set next [[$inst findITerm A] getNet]
+    puts "eco.tcl:   removed [$inst getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+puts "eco.tcl: $clock_moves clock gates moved"
+
+# =============================================================================
+# Lane taps
+# =============================================================================
+
+# A lane's registers arrive at its clk pin's arrival plus the lane's own
+# insertion delay (LANE_INSERTION at SS, LANE_INSERTION_FF at FF, from the
+# lane's clock tree report). A lane whose registers arrive early against the
+# top's ungated registers at both corners gets clock buffers ahead of its
+# clk pin, as many as bring it closest to their mean; a late lane cannot be
+# helped here and is reported.
+set lane_buffer $::env(CTS_ROOT_BUFFER)
+set delay_late  0.0
+set delay_early 0.0
+set samples 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]] && [[$inst getMaster] getName] eq $lane_buffer} {
+    set a [$inst findITerm A]
+    set y [$inst findITerm Y]
+    set delay_late  [expr {$delay_late  + [eco::late $y]  - [eco::late $a]}]
+    set delay_early [expr {$delay_early + [eco::early $y] - [eco::early $a]}]
+    incr samples
+  }
+}
+if {$samples == 0} {
+  error "eco.tcl: no clock delay buffer ($lane_buffer) to measure"
+}
+set delay_late  [expr {$delay_late  / $samples}]
+set delay_early [expr {$delay_early / $samples}]
+puts [format "eco.tcl: a clock delay buffer adds %.1f ps slow, %.1f ps fast (mean of %d)" \
+  $delay_late $delay_early $samples]
+
+set lane_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "vr_lane"} {
+    continue
+  }
+  set clk [$inst findITerm clk]
+  set late_off  [expr {[eco::late $clk]  + $::env(LANE_INSERTION)    - $target_late}]
+  set early_off [expr {[eco::early $clk] + $::env(LANE_INSERTION_FF) - $target_early}]
+  puts [format "eco.tcl: %s registers %+.1f ps slow, %+.1f ps fast" [$inst getName] $late_off $early_off]
+  set best 0
+  set best_cost [expr {max(abs($late_off), abs($early_off))}]
+  if {$best_cost <= $tolerance} {
+    continue
+  }
+  for {set count 1} {$count <= 4} {incr count} {
+    set cost [expr {max(abs($late_off + $count * $delay_late), abs($early_off + $count * $delay_early))}]
+    if {$cost < $best_cost} {
+      set best $count
+      set best_cost $cost
+    }
+  }
+  if {$best == 0} {
+    puts "eco.tcl:   no delay brings it closer"
+    continue
+  }
+  lassign [eco::centre $clk] px py
+  for {set count 0} {$count < $best} {incr count} {
+    set name [format "ecolane_%s_%d" [$inst getName] $count]
+    insert_buffer -buffer_cell $lane_buffer -load_pins [list [eco::pin $clk]] \
+      -location [list $px $py] -buffer_name $name -net_name ${name}_clk
+    # The new net, whatever number the command appended to its name
+    [$clk getNet] setSigType CLOCK
+    incr lane_buffers
+  }
+  puts [format "eco.tcl:   %d buffers ahead of its clk, expected within %.1f ps" $best $best_cost]
+}
+puts "eco.tcl: $lane_buffers clock buffers ahead of lanes"
+
+# =============================================================================
+# Clock pin slew
+# =============================================================================
+
+# Leaf nets that the global router detoured, or whose registers legalization
+# spread, give clock pins slews over the limit. Their buffers grow a size.
+set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set slew_limit $::env(ECO_CLOCK_SLEW)
+set grown 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $slew_limit} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      set driver [eco::driver $net]
+      if {$driver ne ""} {
+        dict set drivers [[$driver getInst] getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set index [lsearch -exact $ladder [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $ladder] - 1} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]]
+    incr grown
+  }
+}
+puts "eco.tcl: $grown clock buffers grown for clock pin slew over $slew_limit ps at SS"
+eco::report "After the clock changes"
+
+# =============================================================================
+# Hold buffers that cost setup
+# =============================================================================
+
+# The hold buffers that the flow put in while a clock gate's registers
+# arrived late stay in the netlist once the gate has moved. Buffers on
+# paths that miss setup, whose removal leaves the hold slack through them
+# above the margin at the fast corner, go, the worst setup first.
+set removed 0
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} {
+    continue
+  }
+  set y [eco::pin [$inst findITerm Y]]
+  set slack [get_property $y slack_max]
+  if {$slack < 0} {
+    lappend candidates [list $slack [$inst getName]]
+  }
+}
+foreach candidate [lsort -real -index 0 $candidates] {
+  set name [lindex $candidate 1]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set y [eco::pin [$inst findITerm Y]]
+  set a [eco::pin [$inst findITerm A]]
+  if {[get_property $y slack_max] >= 0} {
+    continue
+  }
+  # The buffer's delay at the fast corner, where hold binds
+  set delay [expr {max([get_property $y arrival_min_rise] - [get_property $a arrival_min_rise],
+                       [get_property $y arrival_min_fall] - [get_property $a arrival_min_fall])}]
+  set hold [get_property $y slack_min]
+  if {$hold - $delay < $::env(HOLD_MARGIN)} {
+    continue
+  }
+  set cells [get_cells -quiet $name]
+  if {[llength $cells] != 1} {
+    error "eco.tcl: hold buffer $name not found by the timer"
+  }
+  remove_buffers $cells
+  incr removed
+}
+puts "eco.tcl: $removed hold buffers removed"
+eco::report "After the clock gates and hold buffers"
+}
+
 # =============================================================================
 # Repair
 # =============================================================================
@@ -108,23 +460,60 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 \
-  -max_buffer_percent 10 -allow_setup_violations
+  -max_buffer_percent 10
+eco::report "After repair, on the routed parasitics and estimates for new nets"
 # Only new and resized cells move: every other cell is locked while they
 # are legalized. Left free, legalization moved 5,167 cells by up to 81 um
-# in a trial on run top-route-1, and each moved cell's nets must be routed
-# again.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $inst_state $name]
-      && [lindex [dict get $inst_state $name] 0] eq [[$inst getMaster] getName]} {
+# in a trial on run top-route-1. Where the new cells find no room that way
+# (DPL-0036 on run top-route-2), only the clock tree's cells stay locked,
+# registers and macros included, so that their clock nets stay untouched.
+proc eco::legalize {locked {reach {}}} {
+  foreach inst $locked {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  }
+  if {$reach eq ""} {
+    set failed [catch {detailed_placement} message]
+  } else {
+    set failed [catch {detailed_placement -max_displacement $reach} message]
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    puts "eco.tcl: legalization failed: $message"
+  }
+  return [expr {!$failed}]
+}
+set unchanged {}
+set clocked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[dict exists $inst_state $name]
+      && [lindex [dict get $inst_state $name] 0] eq [[$inst getMaster] getName]} {
+    lappend unchanged $inst
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend clocked $inst
+      break
+    }
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+# Without the clock steps, hold repair put 2,746 buffers in, most of them
+# at the scan inputs of u_active_edges, and 64 found no room within the
+# placer's default reach (run top-route-2); they may go up to 100 um.
+if {![eco::legalize $unchanged]} {
+  puts "eco.tcl: legalizing again with a reach of 100 um"
+  if {![eco::legalize $unchanged {100 100}]} {
+    puts "eco.tcl: legalizing again with only the [llength $clocked] clock tree cells locked"
+    if {![eco::legalize $clocked {100 100}]} {
+      error "eco.tcl: legalization failed"
+    }
+  }
 }
 check_placement -verbose
 
@@ -191,11 +580,14 @@ foreach net $dirty_nets {
 puts [format "eco.tcl: %d instances added, changed or moved, %d nets touched" \
   [dict size $moved] $touched]
 
-# With only the touched nets' wires removed, the detailed router broke
-# thousands of untouched nets in a trial on run top-route-1 ("pin not
-# visited", then a crash). Every signal wire goes, and the router routes the
-# whole block again on its guides: new ones for the touched nets, the
-# global route's for the rest.
+# Kept wires break: with only the touched nets' wires removed, the detailed
+# router broke thousands of untouched nets in a trial on run top-route-1
+# ("pin not visited", then a crash), and with every signal wire removed but
+# the clock nets' kept, it broke 77 kept clock nets the same way
+# (DRT-0206, on run top-route-2). Every wire goes, and the router routes the
+# block again on its guides: new ones for the touched nets, the global
+# route's for the rest. Legalization moved no unchanged cell, so every
+# untouched clock net keeps the guides it was first routed on.
 set cleared 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -203,7 +595,7 @@ foreach net [$block getNets] {
     incr cleared
   }
 }
-puts "eco.tcl: wires of $cleared nets removed"
+puts "eco.tcl: wires of $cleared more nets removed"
 
 # The spine's global route is full, and the incremental route of the
 # touched nets ran over an hour of overflow iterations in a trial: it gets

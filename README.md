@@ -22,11 +22,23 @@ time (run top-route-2, flow of commit 6423e2b, built without its post-route
 repair stage): SIGNOFF FAIL. Against top-route-1, the static drop now passes
 (1.01% against 1.7%, from 3.46%), and so do the reset crossing and the
 gate-level simulation; slack, clocks, electrical, the RTL proof, one M4
-spacing, the scan outputs' func budget, the record and the size bound are
-open, each a row in `signoff/pending`. The routed clock tree (213 ps of skew
-at SS, from clock nets that global routing detours) is the main cause of
-the timing misses. The post-route repair stage (`make eco`) is written but
-does not yet route its result correctly (runs/top-route-2.rst).
+spacing, the scan ports' func budget, the record and the size bound are
+open, each a row in `signoff/pending`.
+
+The main cause of the timing misses is known: after global routing the
+gated branch of `u_active_edges` (1,541 registers) is clocked 141 ps late at
+SS and 102 ps at FF, so the flow's hold buffers sit ahead of setup-critical
+paths. The post-route repair stage (`make eco`, flow/scripts/eco.tcl) moves
+such clock gates to earlier taps and repairs on the extracted database, with
+an estimate of +10.0 ps setup and +12.0 ps hold, but the clock nets that it
+touches come out of its new detailed route with long detours; its clock
+steps are off, and the stage repairs without them; no routed result of the
+stage without its clock steps is recorded yet (runs/top-route-2.rst).
+The flow at the head differs from the one that built top-route-2 in that
+stage, in the scan ports' 5% func budget and in the withdrawn register
+below, and has not yet been run end to end. The RTL proof failure is traced to the scan stitch (signoff/pending); the
+kept `resolve_clear` register that was meant to fix it made it worse and is
+withdrawn.
 
 The RTL is frozen (specification section 12), with the outline for the next
 pass derived from the routed lane. The freeze was declared before the top was
@@ -65,7 +77,7 @@ Targets against measured results are given below. Each figure names its run
 | Top static drop | 1.7% | 0.88% VDD, 1.01% VSS (M8 straps at 5.4 um) | top-route-2, 6423e2b | met |
 | Static drop, combined | 2% per rail | 1.01% VDD, 1.15% VSS (make check-drop) | top-route-2, 6423e2b | met |
 | Top Vt mix | SLVT at most 35%, RVT at least 30% | 94.3% RVT, 4.8% LVT, 0.9% SLVT; 20.7 uW cell leakage at TT | top-route-2, 6423e2b | met |
-| Flat timing across the hierarchy | met | setup -285.4 ps at SS (broadcast into lanes); boundary hold +27.2 / +3.3 ps at FF | top-route-1, 8a4f868 | open (setup) |
+| Flat timing across the hierarchy | met | setup -285.6 ps at SS (-169.9 ps broadcast into lanes 3 and 7, -44.1 ps lane to top); boundary hold +4.4 / +6.8 ps at FF, -108.5 ps inside the top | top-route-2, 6423e2b | open (setup, hold inside the top) |
 
 ## Layout of the repository
 
@@ -108,8 +120,8 @@ Other targets:
 |---|---|
 | `make DESIGN=vr_lane` | The lane from RTL to GDS (`build/vr_lane/final`) |
 | `make DESIGN=itapua_vr lane-views` | The routed lane's timing views, one corner a session, extracted as sign-off extracts |
-| `make DESIGN=itapua_vr` | The top from RTL to GDS, built on the routed lane's views (about 2.5 h at 8 threads, detailed routing at 12), with the post-route repair stage |
-| `make DESIGN=itapua_vr eco` | Post-route repair of the top (`flow/scripts/eco.tcl`): extraction as sign-off extracts, repair of slew, capacitance, setup and hold, and routing again; `ECO_STAGE=` on the command line builds the final stage from the routed database without it |
+| `make DESIGN=itapua_vr` | The top from RTL to GDS, built on the routed lane's views, at 8 threads (detailed routing at 12), with the post-route repair stage: about 4.5 h (top-route-2: global route stage 147 min, detailed route 72 min; the repair stage about 80 min) |
+| `make DESIGN=itapua_vr eco` | Post-route repair of the top (`flow/scripts/eco.tcl`): extraction as sign-off extracts, repair of slew, capacitance, setup and hold, and the whole block routed again on its guides; `ECO_CLOCK=1` adds its clock steps (clock gates on earlier taps, delay ahead of early lanes, larger leaf buffers), which do not yet route well; `ECO_STAGE=` on the command line builds the final stage from the routed database without the stage |
 | `make signoff` | Both levels to GDS, both sign-off runs and every own check, with a summary in `build/signoff/summary.txt` |
 | `make check-xprop`, `check-scan-lane`, `check-scan-top` | Four-state simulation, gate-level scan shift |
 | `make DESIGN=... check-vt`, `check-floorplan`, `clock-report` | Vt mix and leakage, floorplan and scan targets, clock tree report |
@@ -125,16 +137,17 @@ named above.
 
 ## Open items
 
-- The top's routed timing: global routing detours clock nets of the spine
-  (the gated slot_clk branch arrives up to 200 ps later than the tree
-  planned), so hold repair at global route stops (RSZ-0064) and setup ends
-  at -248 ps register to register. The post-route repair stage repairs on
-  the extracted database (trial on top-route-1: setup -255.9 to -145 ps,
-  hold -119 to +12 ps) but its routing of the result broke untouched nets;
-  a variant that routes the whole block again is being tried.
-- The RTL proof of the top fails on 696 registers, one output and two SRAM
-  inputs since `u_loader.resolve_clear` is kept as its own flip-flop
-  (256 registers before); the cause is not found.
+- The top's routed timing: after global routing the gated `u_active_edges`
+  branch is clocked 141 ps late at SS (102 ps at FF), the flow's hold
+  buffers then cost setup (-248 ps register to register), and hold misses
+  by 110 ps at FF. The post-route repair stage's clock steps fix it in
+  estimate (+10.0 / +12.0 ps) but the nets that they touch route with
+  detours; the next step is to route those clock nets on their own, or to
+  move the clock gates before global routing.
+- The RTL proof of the top: without the kept `resolve_clear` the synthesized,
+  scan-replaced and globally placed netlists pass it, and the
+  database after the scan stitch fails (256 `u_loader.valid_resolve`
+  registers); the cause inside the stitched netlist is not yet found.
 - One M4 spacing between VSS and a signal at (169.91, 179.26) um.
 - `make signoff` has not been run end to end.
 - The routed lane fills 50.5% of its core against 56%. The outline for the
