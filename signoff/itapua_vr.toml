@@ -77,11 +77,18 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 # Scan and reset
 # =============================================================================
 
+# The stitch drives each lane's scan_in pins from a lockup latch, where the
+# RTL ties them to 0. The lane reads them only while scan_en is 1 (its own
+# rtl check proves it with scan_en = 0), but the lane is a black box here,
+# so the comparison holds them at the RTL's 0. Without that hold, the
+# stitched database failed the proof on 256 u_loader.valid_resolve registers
+# and lost the partners of merged registers, while the same database before
+# the stitch passed.
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_lane*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched in the placed netlist"
+reason = "scan chains are stitched in the placed netlist, through the lanes' scan inputs"
 
 [[crossing]]
 scheme = "synchroniser"
