@@ -114,7 +114,7 @@ $(BUILD_DIR)/cts/inputs: $(BUILD_DIR)/place/inputs FORCE
 	@$(call stamp,$(LIBS_FF) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF),$< flow/scripts/cts.tcl $(wildcard $(LEVEL_DIR)/cts.tcl) $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
 
 $(BUILD_DIR)/grt/inputs: $(BUILD_DIR)/cts/inputs FORCE
-	@$(call stamp,,$< flow/scripts/grt.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
+	@$(call stamp,,$< flow/scripts/grt.tcl flow/scripts/clock_balance.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
 
 $(BUILD_DIR)/route/inputs: $(BUILD_DIR)/grt/inputs FORCE
 	@$(call stamp,$(filter-out $(NUM_THREADS),$(ROUTE_THREADS)),$< flow/scripts/route.tcl $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
@@ -125,7 +125,7 @@ FINAL_SOURCE := $(if $(ECO_STAGE),eco,route)
 export FINAL_SOURCE
 
 $(BUILD_DIR)/eco/inputs: $(BUILD_DIR)/route/inputs FORCE
-	@$(call stamp,$(RCX_RULES) $(filter-out $(NUM_THREADS),$(ROUTE_THREADS)),$< flow/scripts/eco.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
+	@$(call stamp,$(RCX_RULES) $(filter-out $(NUM_THREADS),$(ROUTE_THREADS)),$< flow/scripts/eco.tcl flow/scripts/clock_balance.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
 
 $(BUILD_DIR)/final/inputs: $(BUILD_DIR)/$(FINAL_SOURCE)/inputs FORCE
 	@$(call stamp,$(CELL_GDS) $(KLAYOUT_TECH) $(GDS_FILES),$< flow/scripts/final.tcl flow/scripts/gds.py flow/scripts/layout_image.py $(OPENROAD_LIBS) $(LEVEL_SETTINGS))

@@ -159,6 +159,14 @@ ROUTING_LAYERS      := M2-M7
 CLOCK_ROUTING_LAYERS := M5-M7
 export CLOCK_ROUTING_LAYERS
 ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.1 M5 0.1 M6 0.0 M7 0.0
+# After global routing, before repair, clock gates whose registers arrive
+# over 30 ps off the ungated registers' mean move to better taps of the
+# tree, and early lanes get clock delay (flow/scripts/clock_balance.tcl):
+# on the global route's parasitics of a trial top, the gates' registers lay
+# between -86 and +55 ps of that mean at SS and the lanes between -89 and
+# +18 ps, where the tree had balanced them within 40 ps on estimates.
+CLOCK_BALANCE       := 1
+export CLOCK_BALANCE
 # Global routing detours some nets after repair has judged them on their
 # estimates (run top-route-1: 719 pins over the slew limit, setup -256 ps
 # and hold -118 ps at sign-off), so the routed top is extracted and repaired

@@ -77,6 +77,12 @@ proc cts_after {} {
     error "cts.tcl: no leaf buffers of the register tree"
   }
 
+  # Each SRAM clock pin gets a buffer of its own, of the nearest leaf
+  # buffer's size and fed from that buffer's input, beside the pin: hung on
+  # the leaf net itself, the SRAM's pin and wire gave that leaf's registers
+  # a clock slew of 213 ps and more at SS (estimated wires, trial on the
+  # placed top).
+  set serial 0
   foreach iterm $sram_clock_pins {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -91,10 +97,59 @@ proc cts_after {} {
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    set leaf_buffer ""
+    foreach leaf_iterm [$best getITerms] {
+      if {[$leaf_iterm isOutputSignal]} {
+        set leaf_buffer [$leaf_iterm getInst]
+      }
+    }
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set name clkbuf_sram_[incr serial]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    # At the pin; the legalization after the tree moves it off the macro
+    $buffer setLocation $x [expr {$y - $y % 270}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "%s/%s by %s from %s, its nearest leaf buffer %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $name [$parent getName] [expr {$best_distance / 1000.0}]]
   }
+
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # Leaf buffers whose clock pins see more than 60 ps of slew at SS on the
+  # estimated wires (long leaf nets, the lanes' clk pins) grow a size, twice
+  # at most
+  set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set grown 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set drivers {}
+    set lane_clocks [get_pins -of_objects [get_cells -filter "ref_name == vr_lane" *] -filter "name == clk"]
+    foreach pin [concat [all_registers -clock_pins] $lane_clocks] {
+      if {[get_property $pin slew_max] > 60} {
+        foreach iterm [[sta::sta_to_db_net [get_nets -of_objects $pin]] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            dict set drivers [[$iterm getInst] getName] 1
+          }
+        }
+      }
+    }
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      set index [lsearch -exact $ladder [[$inst getMaster] getName]]
+      if {$index < 0 || $index == [llength $ladder] - 1} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]]
+      incr grown
+    }
+    estimate_parasitics -placement
+  }
+  puts "Leaf buffers grown for clock pin slew over 60 ps at SS: $grown"
 
   # Lane taps against the top's registers at the slow corner: the arrival at
   # each lane's clk plus its insertion delay (LANE_INSERTION, from the lane's

@@ -45,6 +45,27 @@ report_worst_slack -max
 report_worst_slack -min
 
 # =============================================================================
+# Clock balance
+# =============================================================================
+
+# The tree was balanced on estimated wires, and the global router's wires
+# put some clock gates' registers and some lanes well off the top's mean
+# arrival. A level that sets CLOCK_BALANCE moves such clock gates to earlier
+# or later taps and puts delay ahead of early lanes on these parasitics,
+# before repair judges the data paths (flow/scripts/clock_balance.tcl).
+if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/congestion_clock.rpt
+  estimate_parasitics -global_routing
+  puts "Global route, after the clock balance:"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+# =============================================================================
 # Repair
 # =============================================================================
 
