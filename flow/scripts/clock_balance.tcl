@@ -135,6 +135,7 @@ set tap_reach   60.0
 set tolerance   30.0
 set wire_delay  0.5
 set clock_moves 0
+set released {}
 foreach gate $gates {
   set clk [$gate findITerm CLK]
   set sinks [cb::sinks [[$gate findITerm GCLK] getNet]]
@@ -180,9 +181,14 @@ foreach gate $gates {
   incr clock_moves
   puts [format "clock_balance:   CLK from %s to %s, expected within %.1f ps" \
     [$old_net getName] [$new_net getName] $best_cost]
-  # The buffers that drove only this gate go
-  set net $old_net
-  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+  lappend released [$old_net getName]
+}
+
+# The buffers that drove only the moved gates go, once every gate has its
+# tap: a net freed by one gate can still be the best tap of another.
+foreach name $released {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     set driver [cb::driver $net]
     if {$driver eq "" || ![cb::is_clock_buffer [$driver getInst]]} {
       break
