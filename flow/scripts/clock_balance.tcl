@@ -234,7 +234,10 @@ set delay_early [expr {$delay_early / $samples}]
 puts [format "clock_balance: a clock delay buffer adds %.1f ps slow, %.1f ps fast (mean of %d)" \
   $delay_late $delay_early $samples]
 
-set lane_buffers 0
+# Every lane is judged before any buffer goes in, and the buffers go in
+# through the database, so that the timer's parasitics stay consistent
+# (insert_buffer stopped with EST-0104 on the global route's parasitics).
+set lane_plan {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "vr_lane"} {
     continue
@@ -259,15 +262,31 @@ foreach inst [$block getInsts] {
     puts "clock_balance:   no delay brings it closer"
     continue
   }
-  lassign [cb::centre $clk] px py
+  lappend lane_plan [list $inst $best]
+  puts [format "clock_balance:   %d buffers ahead of its clk, expected within %.1f ps" $best $best_cost]
+}
+set lane_buffers 0
+set lane_master [[ord::get_db] findMaster $lane_buffer]
+foreach plan $lane_plan {
+  lassign $plan inst best
+  set clk [$inst findITerm clk]
+  set box [$clk getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
   for {set count 0} {$count < $best} {incr count} {
+    # clk's net now drives a new buffer, whose own net drives clk
     set name [format "cblane_%s_%d" [$inst getName] $count]
-    insert_buffer -buffer_cell $lane_buffer -load_pins [list [cb::pin $clk]] \
-      -location [list $px $py] -buffer_name $name -net_name ${name}_clk
-    # The new net, whatever number the command appended to its name
-    [$clk getNet] setSigType CLOCK
+    set net [$clk getNet]
+    set buffer [odb::dbInst_create $block $lane_master $name]
+    $buffer setLocation $px [expr {$py - $py % 270}]
+    $buffer setPlacementStatus PLACED
+    $clk disconnect
+    [$buffer findITerm A] connect $net
+    set out [odb::dbNet_create $block ${name}_clk]
+    $out setSigType CLOCK
+    [$buffer findITerm Y] connect $out
+    $clk connect $out
     incr lane_buffers
   }
-  puts [format "clock_balance:   %d buffers ahead of its clk, expected within %.1f ps" $best $best_cost]
 }
 puts "clock_balance: $lane_buffers clock buffers ahead of lanes"
