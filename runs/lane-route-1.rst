@@ -63,3 +63,15 @@ SLVT, with 17.8 uW of cell leakage at TT. No leakage recovery was run.
 
 Not run in this record: the flat timing with the top, which needs the
 routed top.
+
+Rebuild
+=======
+
+The lane was built again from the committed files on a new machine, with
+the flow of commit 6a6cbd1 at 8 threads (``make DESIGN=vr_lane``, then
+``make DESIGN=itapua_vr lane-views``: 85 min, detailed route 63 min, 19.8
+GB). Its clock tree stage read +11.4 ps and +8.9 ps as above, its views
+WNS 22.4 ps at SS, and the full ``signoff run signoff/vr_lane.toml -j 4``
+gave SIGNOFF PASS, 27 items, in 20 min, with the same setup (+22.4 ps) and
+hold (+5.7 ps) slack.
+

@@ -19,10 +19,15 @@ lane-route-1    vr_lane      sign-off     +22.4       0           +5.7       0  
 top-grt-1       itapua_vr    global rt.   -804.3 (2)  n/a         -296.6     0       n/a    5bb02de
 top-route-1     itapua_vr    sign-off     -255.9      -113,100    -117.9     0       0      8a4f868
 top-route-2     itapua_vr    sign-off     -302.8      -70,940     -109.8     0       0      6423e2b
+top-clock-1     itapua_vr    global rt.   -609.3 (3)  n/a         -227.1     0       n/a    22c6e41
 ==============  ===========  ===========  ==========  ==========  =========  ======  =====  =========
 
 (1) The placed slack of the netlist with the kit's adder cells, which was
 not kept (see lane-synth-1).
+
+(3) A trial top against the lane's views after its clock tree, before
+repair at global route, with the tree changes of 22c6e41 (-740.9 ps and
+-426.7 ps with the flow of 31e6770); see top-clock-1.
 
 (2) Before repair at global route, which the run did not finish (see
 top-grt-1). After the clock tree's repair the top read -100.1 ps and

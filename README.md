@@ -15,30 +15,39 @@ The routed lane, cells coloured by Vt, M5 in orange (run lane-route-1).
 ## Status
 
 The lane, `vr_lane`, is signed off: `signoff run signoff/vr_lane.toml` gives
-SIGNOFF PASS (run lane-route-1, commit 3d22b67; run again with the bench of
-commit 6423e2b, which holds the design's assertions off until the power-on
-reset ends: PASS, 27 items). The top, `itapua_vr`, is routed to GDS a second
-time (run top-route-2, flow of commit 6423e2b, built without its post-route
-repair stage): SIGNOFF FAIL. Against top-route-1, the static drop now passes
-(1.01% against 1.7%, from 3.46%), and so do the reset crossing and the
-gate-level simulation; slack, clocks, electrical, the RTL proof, one M4
-spacing, the scan ports' func budget, the record and the size bound are
-open, each a row in `signoff/pending`.
+SIGNOFF PASS (run lane-route-1, commit 3d22b67). Rebuilt from the committed
+files on a new machine with the flow of commit 6a6cbd1 (`make DESIGN=vr_lane`
+and `make DESIGN=itapua_vr lane-views`, 85 min at 8 threads), it came out the
+same to the picosecond (setup +22.4 ps at SS, hold +5.7 ps at FF) and passed
+its full sign-off run again (27 items, 20 min at 4 jobs).
 
-The main cause of the timing misses is known: after global routing the
-gated branch of `u_active_edges` (1,541 registers) is clocked 141 ps late at
-SS and 102 ps at FF, so the flow's hold buffers sit ahead of setup-critical
-paths. The post-route repair stage (`make eco`, flow/scripts/eco.tcl) moves
-such clock gates to earlier taps and repairs on the extracted database, with
-an estimate of +10.0 ps setup and +12.0 ps hold, but the clock nets that it
-touches come out of its new detailed route with long detours; its clock
-steps are off, and the stage repairs without them; no routed result of the
-stage without its clock steps is recorded yet (runs/top-route-2.rst).
-The flow at the head differs from the one that built top-route-2 in that
-stage, in the scan ports' 5% func budget and in the withdrawn register
-below, and has not yet been run end to end. The RTL proof failure is traced to the scan stitch (signoff/pending); the
-kept `resolve_clear` register that was meant to fix it made it worse and is
-withdrawn.
+The top, `itapua_vr`, was last routed to GDS in run top-route-2 (flow of
+commit 6423e2b): SIGNOFF FAIL, with slack, clocks, electrical, the RTL
+proof, one M4 spacing, the scan ports' func budget, the record and the size
+bound open, each a row in `signoff/pending`. The static drop, the combined
+drop, the reset crossing and the gate-level simulation pass.
+
+Since then:
+
+- The RTL proof's failure is explained and fixed in the configuration
+  (runs/top-clock-1.rst): the scan stitch drives the black-boxed lanes'
+  scan_in pins from lockup latches where the RTL ties them to 0, and holding
+  those pins at 0 in `[[inserted]]` (the lane reads them only while scan_en
+  is 1) makes the stitched placement database pass `--only rtl` (7 of 7)
+  and `--only equiv` (6 of 6). A full run on a routed top is still to show
+  it.
+- The clock: on a trial top, the global route's wires put the clock gates'
+  registers up to 100 ps off the top's mean where the tree had balanced them
+  within 41 ps, and some leaf nets reached 1,278 ps of clock slew
+  (runs/top-clock-1.rst). The tree stage now gives the SRAM clock pins
+  buffers of their own and grows leaf buffers over 60 ps of slew (on the
+  trial, setup before repair at global route from -740.9 to -609.3 ps, the
+  worst clock slew from 1,278 to 175 ps), and a clock balance step after
+  global routing moves clock gates to better taps and delays early lanes
+  before repair (`CLOCK_BALANCE`, flow/scripts/clock_balance.tcl).
+- Run top-route-3, the top with these changes (commit 5af1635) against the
+  rebuilt lane's views, is in progress; no routed figure of it is recorded
+  yet.
 
 The RTL is frozen (specification section 12), with the outline for the next
 pass derived from the routed lane. The freeze was declared before the top was
@@ -137,19 +146,22 @@ named above.
 
 ## Open items
 
-- The top's routed timing: after global routing the gated `u_active_edges`
-  branch is clocked 141 ps late at SS (102 ps at FF), the flow's hold
-  buffers then cost setup (-248 ps register to register), and hold misses
-  by 110 ps at FF. The post-route repair stage's clock steps fix it in
-  estimate (+10.0 / +12.0 ps) but the nets that they touch route with
-  detours; the next step is to route those clock nets on their own, or to
-  move the clock gates before global routing.
-- The RTL proof of the top: without the kept `resolve_clear` the synthesized,
-  scan-replaced and globally placed netlists pass it, and the
-  database after the scan stitch fails (256 `u_loader.valid_resolve`
-  registers); the cause inside the stitched netlist is not yet found.
+- The top's routed timing: in run top-route-2, after global routing, the
+  gated `u_active_edges` branch was clocked 141 ps late at SS (102 ps at
+  FF), the flow's hold buffers then cost setup (-248 ps register to
+  register), and hold missed by 110 ps at FF. The tree stage's changes and
+  the clock balance after global routing (runs/top-clock-1.rst) are meant
+  for this; their routed result (top-route-3) is not yet recorded.
+- The top's global route spends about 45 minutes in extra iterations that
+  remove overflow, and the repair after it over an hour; a top run from
+  the netlist to sign-off takes about 5.5 hours.
+- The RTL proof of the top: fixed in the configuration and shown on the
+  stitched placement database (runs/top-clock-1.rst); the rows in
+  `signoff/pending` stay until a full run on a routed top passes them.
 - One M4 spacing between VSS and a signal at (169.91, 179.26) um.
-- `make signoff` has not been run end to end.
+- `make signoff` has not been run end to end; from the stage times it
+  would take about eight hours (lane and its views 85 min, lane sign-off
+  20 min, top about 5.5 h, top sign-off about 45 min).
 - The routed lane fills 50.5% of its core against 56%. The outline for the
   frozen RTL is re-derived from it in specification section 12 (lane
   107.568 x 129.600 um, top 465.696 x 311.040 um) and is to be built in the
