@@ -25,13 +25,13 @@ top-clock-1     itapua_vr    global rt.   -609.3 (3)  n/a         -227.1     0  
 (1) The placed slack of the netlist with the kit's adder cells, which was
 not kept (see lane-synth-1).
 
-(3) A trial top against the lane's views after its clock tree, before
-repair at global route, with the tree changes of 22c6e41 (-740.9 ps and
--426.7 ps with the flow of 31e6770); see top-clock-1.
-
 (2) Before repair at global route, which the run did not finish (see
 top-grt-1). After the clock tree's repair the top read -100.1 ps and
 +9.0 ps.
+
+(3) A trial top against the lane's views after its clock tree, before
+repair at global route, with the tree changes of 22c6e41 (-740.9 ps and
+-426.7 ps with the flow of 31e6770); see top-clock-1.
 
 Areas: lane-route-1 has 7,394 um2 of cells (50.5% of the core) after
 routing. lane-place-1 has 7,066 um2 of cells in a 14,753 um2 core. The top's

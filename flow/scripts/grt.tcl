@@ -59,6 +59,10 @@ if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
   source [file join [file dirname [info script]] clock_balance.tcl]
   detailed_placement
   global_route -end_incremental -congestion_report_file $out_dir/congestion_clock.rpt
+  # The step edits the database outside the resizer, which leaves the
+  # estimator's record of changed nets in a state that the next repair
+  # refuses (EST-0104); estimating on placement first clears it.
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   puts "Global route, after the clock balance:"
   report_worst_slack -max
