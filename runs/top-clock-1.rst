@@ -76,8 +76,22 @@ buffers ahead of clk. Its first two trials stopped (a freed net chosen as
 a later gate's tap; insert_buffer's EST-0104 on the global route's
 parasitics); both causes are fixed. On the tree's estimated wires the step
 runs through, moves three gates and puts eight buffers ahead of six lanes
-(lanes from -56 to -25 ps at SS to -44 to -8 ps). Its result on a global
-route is that of run top-route-3.
+(lanes from -56 to -25 ps at SS to -44 to -8 ps).
+
+On the top itself, against the routed lane's views (the global route stage
+of run top-route-3, flow of commit 5af1635), the step moved ten clock gates,
+removed 14 freed delay buffers and put 28 buffers ahead of the eight lanes;
+on the global route's parasitics, setup before repair went from -707.1 to
+-437.7 ps at SS and hold from -298.3 to -169.8 ps at FF. The repair after
+it then stopped at once with EST-0104 (inconsistent parasitics state): the
+step's database edits leave the estimator's record of changed nets in a
+state that the next repair refuses, and estimating again on the global
+route alone does not clear it. Reproduced on the lane (a clock buffer
+bypassed and a new one added during an incremental global route, then
+repair_design: EST-0104 with or without removing the old buffer), it
+cleared with an estimate on placement ahead of the estimate on the global
+route (repair_design ran through in both cases); grt.tcl does so since
+commit f4454bc.
 
 RTL proof of the stitched top
 =============================

@@ -45,9 +45,12 @@ Since then:
   worst clock slew from 1,278 to 175 ps), and a clock balance step after
   global routing moves clock gates to better taps and delays early lanes
   before repair (`CLOCK_BALANCE`, flow/scripts/clock_balance.tcl).
-- Run top-route-3, the top with these changes (commit 5af1635) against the
-  rebuilt lane's views, is in progress; no routed figure of it is recorded
-  yet.
+- Run top-route-3, the top with these changes against the rebuilt lane's
+  views: in its global route stage the clock balance took setup before
+  repair from -707.1 to -437.7 ps at SS and hold from -298.3 to -169.8 ps
+  at FF (commit 5af1635), and the repair after it then stopped on an
+  estimator state (EST-0104) that commit f4454bc clears. The stage is
+  being run again; no routed figure of top-route-3 is recorded yet.
 
 The RTL is frozen (specification section 12), with the outline for the next
 pass derived from the routed lane. The freeze was declared before the top was
