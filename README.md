@@ -49,8 +49,10 @@ Since then:
   views: in its global route stage the clock balance took setup before
   repair from -707.1 to -437.7 ps at SS and hold from -298.3 to -169.8 ps
   at FF (commit 5af1635), and the repair after it then stopped on an
-  estimator state (EST-0104) that commit f4454bc clears. The stage is
-  being run again; no routed figure of top-route-3 is recorded yet.
+  estimator state (EST-0104) that commit f4454bc clears: run again, the
+  stage came to the same figures and its repair ran past that point, but
+  the stage (about 2.5 h) had not finished when this README was written.
+  No routed figure of top-route-3 is recorded yet.
 
 The RTL is frozen (specification section 12), with the outline for the next
 pass derived from the routed lane. The freeze was declared before the top was
