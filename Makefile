@@ -128,22 +128,23 @@ export FINAL_SOURCE
 
 # Leakage recovery (flow/scripts/leakage.tcl) runs on the database that the
 # final stage would read. LEAKAGE_STAGE=leakage puts it ahead of the final
-# stage; it is not yet on that path for either level.
+# stage; both levels set it in flow/leakage.mk.
+include flow/leakage.mk
 LEAKAGE_SOURCE := $(FINAL_SOURCE)
 ifneq ($(LEAKAGE_STAGE),)
   FINAL_SOURCE := leakage
 endif
-export LEAKAGE_SOURCE LEAKAGE_SETUP_MARGIN LEAKAGE_HOLD_MARGIN LEAKAGE_BATCH LEAKAGE_RESIZE
+export LEAKAGE_SOURCE LEAKAGE_SETUP_MARGIN LEAKAGE_HOLD_MARGIN LEAKAGE_BATCH LEAKAGE_RESIZE LEAKAGE_KEEP_BOUNDARY
 
 $(BUILD_DIR)/eco/inputs: $(BUILD_DIR)/route/inputs FORCE
 	@$(call stamp,$(RCX_RULES) $(filter-out $(NUM_THREADS),$(ROUTE_THREADS)),$< flow/scripts/eco.tcl flow/scripts/clock_balance.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
 
-LEAKAGE_SETTINGS = $(foreach name,LEAKAGE_SETUP_MARGIN LEAKAGE_HOLD_MARGIN LEAKAGE_BATCH LEAKAGE_RESIZE,$(name)=$($(name)))
+LEAKAGE_SETTINGS = $(foreach name,LEAKAGE_SETUP_MARGIN LEAKAGE_HOLD_MARGIN LEAKAGE_BATCH LEAKAGE_RESIZE LEAKAGE_KEEP_BOUNDARY,$(name)=$($(name)))
 $(BUILD_DIR)/leakage/inputs: $(BUILD_DIR)/$(LEAKAGE_SOURCE)/inputs FORCE
-	@$(call stamp,$(LIBS_FF) $(LIBS_TT) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT) $(RCX_RULES) $(LEAKAGE_SETTINGS) $(filter-out $(NUM_THREADS),$(ROUTE_THREADS)),$< flow/scripts/leakage.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
+	@$(call stamp,$(LIBS_FF) $(LIBS_TT) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT) $(RCX_RULES) $(LEAKAGE_SETTINGS) $(filter-out $(NUM_THREADS),$(ROUTE_THREADS)),$< flow/scripts/leakage.tcl flow/leakage.mk $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
 
 $(BUILD_DIR)/final/inputs: $(BUILD_DIR)/$(FINAL_SOURCE)/inputs FORCE
-	@$(call stamp,$(CELL_GDS) $(KLAYOUT_TECH) $(GDS_FILES),$< flow/scripts/final.tcl flow/scripts/gds.py flow/scripts/layout_image.py $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
+	@$(call stamp,$(CELL_GDS) $(KLAYOUT_TECH) $(GDS_FILES),$< flow/scripts/final.tcl flow/scripts/gds.py flow/scripts/layout_image.py flow/leakage.mk $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
 
 $(BUILD_DIR)/ci/inputs: $(BUILD_DIR)/place/global_inputs FORCE
 	@$(call stamp,,$< flow/scripts/ci_check.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))

@@ -386,6 +386,74 @@ foreach inst [$block getInsts] {
 }
 puts "leakage.tcl: [llength $candidates] candidate cells off the clock network"
 
+# With LEAKAGE_KEEP_BOUNDARY = 1 (the lane), the cells of the boundary
+# paths keep their cells too: the fan-out of the input ports other than the
+# clock up to the first registers, and the fan-in of the output ports. The
+# arcs of the block's timing views run through these cells only, so the
+# views stay as the top was built against.
+if {[info exists ::env(LEAKAGE_KEEP_BOUNDARY)] && $::env(LEAKAGE_KEEP_BOUNDARY) eq "1"} {
+  # Traced on the netlist: forward from each input net through the cells
+  # off the clock network, and back from each output net through them;
+  # registers, clock gates and latches end a trace.
+  set free {}
+  foreach inst $candidates {
+    dict set free [$inst getName] 1
+  }
+  set boundary {}
+  set seen {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {CLOCK POWER GROUND}} {
+      lappend queue [list [$bterm getIoType] $net]
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item direction net
+    set key "$direction [$net getName]"
+    if {[dict exists $seen $key]} {
+      continue
+    }
+    dict set seen $key 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+        set wanted out
+      } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+        set wanted in
+      } else {
+        continue
+      }
+      if {![dict exists $free $name]} {
+        continue
+      }
+      dict set boundary $name 1
+      foreach next [$inst getITerms] {
+        set next_net [$next getNet]
+        if {$next_net eq "NULL" || [$next_net isSpecial]} {
+          continue
+        }
+        if {($wanted eq "out" && [$next isOutputSignal]) || ($wanted eq "in" && [$next isInputSignal])} {
+          lappend queue [list $direction $next_net]
+        }
+      }
+    }
+  }
+  set kept {}
+  foreach inst $candidates {
+    if {![dict exists $boundary [$inst getName]]} {
+      lappend kept $inst
+    }
+  }
+  puts "leakage.tcl: [expr {[llength $candidates] - [llength $kept]}] of them on boundary paths keep their cells"
+  if {[dict size $boundary] == 0} {
+    error "leakage.tcl: no boundary cells found"
+  }
+  set candidates $kept
+}
+
 proc leakage::dont_use {name} {
   foreach pattern $::env(DONT_USE) {
     if {[string match $pattern $name]} {
