@@ -235,6 +235,15 @@ $(FINAL_IMAGE): $(BUILD_DIR)/final/inputs $(FINAL_DB)
 	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))" \
 	  > $(BUILD_DIR)/final/layout_image.log 2>&1 || { cat $(BUILD_DIR)/final/layout_image.log; exit 1; }
 
+# Picture of the level's final GDS down to its cells, lanes included
+# (flow/scripts/gds_image.py), from the GDS as it stands; it is never
+# rebuilt here
+.PHONY: gds-image
+gds-image:
+	$(KLAYOUT) -zz -r flow/scripts/gds_image.py -rd gds=$(FINAL_GDS) -rd image=$(BUILD_DIR)/final/$(DESIGN)_gds.png \
+	  -rd width=1200 > $(BUILD_DIR)/final/gds_image.log 2>&1 || { cat $(BUILD_DIR)/final/gds_image.log; exit 1; }
+	@tail -n 1 $(BUILD_DIR)/final/gds_image.log
+
 # The checks of CI run in a session for each mode, on the globally placed
 # database. Both modes run before the result is judged.
 $(CI_RESULT): $(BUILD_DIR)/ci/inputs $(GLOBAL_DB)
@@ -335,6 +344,7 @@ signoff:
 	@$(call step,lane-signoff,signoff run signoff/vr_lane.toml -j $(SIGNOFF_JOBS))
 	@$(call step,top-flow,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr abstract final)
 	@$(call step,top-signoff,signoff run signoff/itapua_vr.toml -j $(SIGNOFF_JOBS))
+	@$(call step,top-views,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr views gds-image)
 	@$(call step,xprop,$(MAKE) --no-print-directory check-xprop check-xprop-broken)
 	@$(call step,scan-lane,$(MAKE) --no-print-directory check-scan-lane check-scan-broken)
 	@$(call step,scan-top,$(MAKE) --no-print-directory check-scan-top)
