@@ -364,10 +364,15 @@ if {![design_is_routed]} {
   error "eco.tcl: $design has unrouted nets"
 }
 
+# The database is written before extraction: extract_parasitics rewrites
+# the wires of every net in the session's database, and the database
+# written after it on run top-route-6 failed sign-off's routing check with
+# 29,890 minimum-area and 3,990 corner-spacing markers on M2 and M3 alone,
+# where the detailed router had just ended with none.
+write_db $out_dir/$design.odb
+
 eco::extract repaired
 eco::report "Routed, after repair"
-
-write_db $out_dir/$design.odb
 
 foreach corner $::env(FLOW_CORNERS) {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} \
