@@ -659,6 +659,35 @@ M6 straps 5.4 um apart, joins M6 to M8 with M7 and carries the M8 and M9 mesh, w
 drop budget of 2% per rail is shared as 1.7% for the top and 0.3% inside a
 lane.
 
+11.1 Vt mix and leakage
+-----------------------
+
+At each level at most 35% of the standard cells are SLVT and at least 30%
+RVT. Leakage recovery (flow/scripts/leakage.tcl) runs on each level's
+timing-closed routed database ahead of its final stage: cells off the
+clock network with setup slack at SS move one Vt up, and a move is undone
+where any endpoint at SS or FF would fall below the flow's margins (10 ps
+setup, 12 ps hold) or below its own slack where that was less. The lane's
+boundary-path cells keep their cells, so that its views keep their timing.
+The figures below are from the stage's reports, which count cells as the
+project's Vt check does (taps, fillers and macros left out); leakage is
+the standard cells' at TT. The SRAM views are typical only, so any figure
+that includes their leakage is an estimate.
+
+==========  =========  ==============  =============  ===========  ===========
+Level       Recovery   RVT             LVT            SLVT         TT leakage
+==========  =========  ==============  =============  ===========  ===========
+Lane        before     43,246 (82.6%)  8,602 (16.4%)  503 (1.0%)   18.49 uW
+Lane        after      48,242 (92.2%)  3,862 (7.4%)   247 (0.5%)   12.97 uW
+Top cells   before     57,543 (95.5%)  2,477 (4.1%)   239 (0.4%)   13.98 uW
+Top cells   after      58,480 (97.0%)  1,641 (2.7%)   138 (0.2%)   12.11 uW
+==========  =========  ==============  =============  ===========  ===========
+
+Lane figures are from run lane-route-3, top figures (the top's own cells,
+lanes and SRAMs left out) from run top-route-6. With its eight lanes the
+whole block holds 479,067 standard cells (RVT 92.8%, SLVT 0.4%) and 115.9
+uW of standard-cell leakage at TT after recovery (161.9 uW before).
+
 12 RTL freeze
 =============
 

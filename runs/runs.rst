@@ -23,6 +23,8 @@ top-clock-1     itapua_vr    global rt.   -609.3 (3)  n/a         -227.1     0  
 lane-route-2    vr_lane      sign-off     +19.7       0           +4.2       0       0      7589b03
 top-route-4     itapua_vr    sign-off     -1.8        -1.8        +0.3       0       (4)    8f727ce
 top-route-5     itapua_vr    sign-off     met         0           -2.6       0       (5)    59a77e9
+lane-route-3    vr_lane      sign-off     +10.1       0           +4.2       0       0      8c90a1b
+top-route-6     itapua_vr    sign-off     met (6)     0           met (6)    0       (6)    8c90a1b
 ==============  ===========  ===========  ==========  ==========  =========  ======  =====  =========
 
 (1) The placed slack of the netlist with the kit's adder cells, which was
@@ -40,6 +42,11 @@ repair at global route, with the tree changes of 22c6e41 (-740.9 ps and
 routing check found no violation.
 
 (5) The DRC of top-route-5 had not finished when it was recorded.
+
+(6) On a database whose wires the repair stage had rewritten by extracting
+before writing it: sign-off's routing item failed (29,890 minimum-area
+markers on M2), DRC was not judged, and the figures are not kept; see
+top-route-6.
 
 Areas: lane-route-1 has 7,394 um2 of cells (50.5% of the core) after
 routing. lane-place-1 has 7,066 um2 of cells in a 14,753 um2 core. The top's

@@ -1,0 +1,186 @@
+=====================================
+itapua-vr integration notes
+=====================================
+
+These notes give the GPU integrator what the block needs from its parent
+and what it delivers: pins and budgets, clock, reset, scan, power, the
+keep-out, the routing layers, the Vt mix and leakage, the hand-off views,
+and the misses that remain. Each measured figure names the run that made
+it; the run records are in ``runs/`` and the state of each sign-off item in
+the README.
+
+1 Block
+=======
+
+=====================  =========================================================
+Item                   Value
+=====================  =========================================================
+Top cell               ``itapua_vr``, eight ``vr_lane`` partitions, eight SRAM
+                       macros
+Kit                    ASAP7, 0.7 V nominal; SS 0.63 V, TT 0.70 V, FF 0.77 V
+Clock                  ``clk``, 941 ps at SS (1.0625 GHz), rising edge
+Die                    498.528 x 332.640 um (165,830 um2), origin at (0, 0)
+Core                   494.208 x 328.320 um, 2.16 um margin
+Lane die               115.776 x 118.800 um (13,754 um2)
+Modes                  ``func`` (``scan_en`` 0, ``test_mode`` 0), ``shift``
+                       (``scan_en`` 1, ``test_mode`` 1)
+=====================  =========================================================
+
+2 Pins by edge
+==============
+
+Every pin is on M4 (west and east edges) or M3 (south edge). Every output
+is driven from a register; every input is registered before any logic that
+matters to timing, apart from ``rst_n``, which passes a two-flop
+synchronizer.
+
+Budgets are the delay outside the block, from the mean clock arrival at the
+block's registers, in the constraint file ``flow/constraints/itapua_vr.sdc``.
+Inputs are timed from a ``BUFx2`` driver, outputs into 10 fF.
+
+=================================================  ======  =====================  ================
+Pins                                               Edge    Budget in func         Budget in shift
+=================================================  ======  =====================  ================
+``s_axis_tdata[127:0]``, ``tuser[1:0]``,           west    425 ps of 941          565 ps (60%)
+``tlast``, ``tvalid`` (in); ``s_axis_tready``
+(out)
+``m_axis_tdata[127:0]``, ``tuser[15:0]``,          east    375 ps of 941          565 ps (60%)
+``tlast``, ``tvalid`` (out); ``m_axis_tready``
+(in)
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``     south   ``scan_en``,           565 ps (60%),
+                                                           ``test_mode`` 565 ps;  ``rst_n``
+                                                           ``rst_n``              included
+                                                           asynchronous
+``scan_in[31:0]`` (in), ``scan_out[31:0]`` (out)   south   47 ps (5%)             565 ps (60%)
+=================================================  ======  =====================  ================
+
+Hold is timed with 0 ps outside at every port.
+
+3 Clock
+=======
+
+``clk`` enters at the south edge in the middle channel and drives a
+``BUFx24`` root buffer at the pin. A trunk with a non-default rule runs up
+the channel to the spine, where an H-tree on the spine's middle line taps
+the eight lanes, and a register tree with clock gates copied to at most 200
+registers clocks the top's own registers and the SRAMs (specification
+section 10.3). Each lane has its own tree from its ``clk`` pin; the top taps
+it earlier by the lane's insertion delay.
+
+The parent sees the latency from the ``clk`` pin to the registers given in
+section 9 (clock report on the sign-off parasitics of the run named there).
+The block uses one clock and has no generated clock. Clock gates are
+``ICGx*`` cells with their test enable on ``scan_en``.
+
+4 Reset
+=======
+
+``rst_n`` is active low and may change at any time (specification section
+6). Its minimum length is 8 cycles of ``clk`` with ``rst_n`` low. After
+``rst_n`` rises, ``s_axis_tready`` and ``m_axis_tvalid`` stay low after
+the second, third and fourth rising edges and do not rise before the
+fifth. A shorter pulse is not guaranteed to clear the block. In
+``test_mode`` the synchronizer is bypassed.
+
+5 Scan
+======
+
+The top has 32 chains, ``scan_in[i]`` to ``scan_out[i]``; the lanes' chains
+(four a lane) are stitched into them. Flip-flops are ``SDFH`` cells, whose
+output is inverted, so a chain inverts between flip-flops as its own
+simulation shows; lockup latches (``DLLx1``) stand where a chain changes
+clock branch. Shift runs with ``scan_en`` = 1 and ``test_mode`` = 1 at
+941 ps with 60% of the period outside. The project's scan shift check
+(``make check-scan-top``) shifts a pattern through every chain of the
+routed netlist.
+
+6 Power
+=======
+
+One supply, ``VDD`` and ``VSS``. The parent connects to the top's M9 straps:
+1.6 um wide, 25 um apart (offset 5.0 um), over M8 straps 1.6 um wide and
+5.4 um apart that carry no signals. M7 joins M8 to the M6 straps that
+cross the lanes at 5.4 um; the lanes' own grid is M1 and M2 rails with M5
+straps 2.7 um apart. The static drop budget is 2% of the supply per rail,
+shared 1.7% for the top and 0.3% inside a lane (specification section 11).
+
+7 Keep-out
+==========
+
+The keep-out is 20.088 x 20.250 um against the north edge of the spine,
+4.752 um east of the middle channel, over the pin-free west end of lane 6.
+It has a placement blockage, no rows, and a routing blockage on M1 to M4.
+The block routes M5 to M7 over it and its M8 and M9 straps cross it. The
+cluster may place there what needs only the layers from M5 up at its
+parent level, such as a repeater channel on M6 and above; nothing of the
+block is placed below M5 in it.
+
+8 Routing layers
+================
+
+=====================  =========================================================
+Level                  Layers
+=====================  =========================================================
+Lane                   M1 to M5 (signals M2 to M5); its abstract blocks M1 to
+                       M5 over the whole lane
+Top                    Signals M2 to M7, clock M5 to M7; M8 and M9 supply only
+Parent                 M8 and M9 free between the supply straps only where the
+                       block has none; above M9 nothing of the block
+=====================  =========================================================
+
+9 Timing, Vt mix and leakage
+============================
+
+Sign-off timing of the delivered databases, on the sign-off parasitics, is
+given in the README's targets table with its run and commit, and the worst
+paths of each group are in the run records (``runs/``). The full reports
+are in ``build/signoff/<level>/timing/<mode>/<corner>/``.
+
+Vt mix and TT leakage of each level before and after leakage recovery
+(``flow/scripts/leakage.tcl``, figures from its reports, which count cells
+as ``make check-vt`` does: taps, fillers and macros left out). The SRAM
+views are typical only, so any leakage figure that includes them is an
+estimate; the figures below are the standard cells' only.
+
+============  ==========  ===================  ===================  ===================  ============
+Level         Recovery    RVT                  LVT                  SLVT                 TT leakage
+============  ==========  ===================  ===================  ===================  ============
+Lane          before      43,246 (82.6%)       8,602 (16.4%)        503 (1.0%)           18.49 uW
+Lane          after       48,242 (92.2%)       3,862 (7.4%)         247 (0.5%)           12.97 uW
+Top cells     before      57,543 (95.5%)       2,477 (4.1%)         239 (0.4%)           13.98 uW
+Top cells     after       58,480 (97.0%)       1,641 (2.7%)         138 (0.2%)           12.11 uW
+============  ==========  ===================  ===================  ===================  ============
+
+The lane figures are from run lane-route-3, the top's (its own cells, lanes
+and SRAMs left out) from run top-route-6. With its eight lanes the block
+holds 479,067 standard cells, 92.8% RVT and 0.4% SLVT, with 115.9 uW of
+standard-cell leakage at TT after recovery (161.9 uW before).
+
+On the lane, recovery moved 5,151 cells one
+Vt up and left setup at +10.1 ps at SS (from +19.7) and hold at +4.2 ps at
+FF. The 1,034 cells on the lane's boundary paths keep their cells, so that
+the lane's views change only in the last digits (four constraint values a
+corner, by at most 0.006 ps).
+
+10 Hand-off views
+=================
+
+``make DESIGN=itapua_vr views`` builds, from the signed-off databases, into
+``build/itapua_vr/views``:
+
+- the top's GDS with the lanes merged,
+- its LEF abstract,
+- its Liberty at SS, TT and FF, each written in a session of its own from
+  the constraint file without its driving cell,
+- the gate-level Verilog netlist,
+- SPEF at each corner,
+- the SDC of each mode.
+
+``make DESIGN=itapua_vr lane-views`` builds the same for the lane into
+``build/vr_lane/views``. The views are built, not committed.
+
+11 Misses
+=========
+
+The misses that remain are listed in the README's open items and in
+``signoff/pending``, each with its figure.
