@@ -327,8 +327,18 @@ CI_TOP := DESIGN=itapua_vr BUILD_DIR=build/itapua_vr_ci \
 
 # Every level from the committed files to GDS, the sign-off run of each and
 # the project's own checks. A failed step does not stop the next one; the
-# summary lists each result and the target fails if any step failed.
-SUMMARY := build/signoff/summary.txt
+# summary lists each result, the run's wall time, and the target fails if
+# any step failed. Steps whose inputs are ready run side by side, at most
+# SIGNOFF_STEPS at a time: the lane's sign-off and checks run while the
+# top is built, and the top's views and checks while it is signed off.
+# Each step's own make runs its targets one at a time (-j1), at the flow's
+# pinned thread counts. Both sign-off runs record their figures in
+# runs/signoff.csv (SIGNOFF_FLAGS).
+SUMMARY       := build/signoff/summary.txt
+SIGNOFF_STEPS ?= 4
+SIGNOFF_LANE_JOBS ?= 4
+SIGNOFF_FLAGS ?= --record
+STEP_MAKE     := $(MAKE) -j1 --no-print-directory
 
 # step NAME COMMAND: run one step, log it and note its result and time
 step = start=$$(date +%s); \
@@ -339,28 +349,56 @@ step = start=$$(date +%s); \
 .PHONY: signoff
 signoff:
 	@mkdir -p build/signoff/steps && rm -f $(SUMMARY)
-	@$(call step,lane-flow,$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane final)
-	@$(call step,lane-views,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr lane-views)
-	@$(call step,lane-signoff,signoff run signoff/vr_lane.toml -j $(SIGNOFF_JOBS))
-	@$(call step,top-flow,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr abstract final)
-	@$(call step,top-signoff,signoff run signoff/itapua_vr.toml -j $(SIGNOFF_JOBS))
-	@$(call step,top-views,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr views gds-image)
-	@$(call step,xprop,$(MAKE) --no-print-directory check-xprop check-xprop-broken)
-	@$(call step,scan-lane,$(MAKE) --no-print-directory check-scan-lane check-scan-broken)
-	@$(call step,scan-top,$(MAKE) --no-print-directory check-scan-top)
-	@$(call step,vt-lane,$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane check-vt)
-	@$(call step,vt-top,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr check-vt)
-	@$(call step,floorplan-lane,$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane \
-	  check-floorplan CHECK_DB=build/vr_lane/final/vr_lane.odb CHECK_STAGE=final)
-	@$(call step,floorplan-top,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr \
-	  check-floorplan CHECK_DB=build/itapua_vr/final/itapua_vr.odb CHECK_STAGE=final)
-	@$(call step,clock-lane,$(MAKE) --no-print-directory DESIGN=vr_lane BUILD_DIR=build/vr_lane clock-report \
-	  CLOCK_DB=build/vr_lane/final/vr_lane.odb CLOCK_SPEF='build/signoff/vr_lane/parasitics/{CORNER}.spef')
-	@$(call step,clock-top,$(MAKE) --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr clock-report \
-	  CLOCK_DB=build/itapua_vr/final/itapua_vr.odb CLOCK_SPEF='build/signoff/itapua_vr/parasitics/{CORNER}.spef')
-	@$(call step,drop,$(MAKE) --no-print-directory check-drop)
-	@$(call step,flat-timing,$(MAKE) --no-print-directory flat-timing)
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -j $(SIGNOFF_STEPS) signoff-steps; \
+	  printf "%-22s %-5s %5d s\n" total - $$(( $$(date +%s) - start )) | tee -a $(SUMMARY)
 	@! grep -q " FAIL " $(SUMMARY)
+
+SIGNOFF_STEP_NAMES := lane-flow lane-views lane-signoff top-flow top-signoff top-views xprop \
+  scan-lane scan-top vt-lane vt-top floorplan-lane floorplan-top clock-lane clock-top drop flat-timing
+.PHONY: signoff-steps $(addprefix step-,$(SIGNOFF_STEP_NAMES))
+signoff-steps: $(addprefix step-,$(SIGNOFF_STEP_NAMES))
+
+step-lane-flow:
+	@$(call step,lane-flow,$(STEP_MAKE) DESIGN=vr_lane BUILD_DIR=build/vr_lane final)
+step-lane-views: step-lane-flow
+	@$(call step,lane-views,$(STEP_MAKE) DESIGN=itapua_vr BUILD_DIR=build/itapua_vr lane-views)
+step-lane-signoff: step-lane-flow
+	@$(call step,lane-signoff,signoff run signoff/vr_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS))
+step-top-flow: step-lane-views
+	@$(call step,top-flow,$(STEP_MAKE) DESIGN=itapua_vr BUILD_DIR=build/itapua_vr abstract final)
+# After the lane's run, so that the two never write runs/signoff.csv at once
+step-top-signoff: step-top-flow step-lane-signoff
+	@$(call step,top-signoff,signoff run signoff/itapua_vr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+step-top-views: step-top-flow
+	@$(call step,top-views,$(STEP_MAKE) DESIGN=itapua_vr BUILD_DIR=build/itapua_vr views gds-image)
+step-xprop:
+	@$(call step,xprop,$(STEP_MAKE) check-xprop check-xprop-broken)
+step-scan-lane: step-lane-flow
+	@$(call step,scan-lane,$(STEP_MAKE) check-scan-lane check-scan-broken)
+# The top's shift check writes the lane's netlist again: after the lane's
+step-scan-top: step-top-flow step-scan-lane
+	@$(call step,scan-top,$(STEP_MAKE) check-scan-top)
+step-vt-lane: step-lane-flow
+	@$(call step,vt-lane,$(STEP_MAKE) DESIGN=vr_lane BUILD_DIR=build/vr_lane check-vt)
+step-vt-top: step-top-flow
+	@$(call step,vt-top,$(STEP_MAKE) DESIGN=itapua_vr BUILD_DIR=build/itapua_vr check-vt)
+step-floorplan-lane: step-lane-flow
+	@$(call step,floorplan-lane,$(STEP_MAKE) DESIGN=vr_lane BUILD_DIR=build/vr_lane \
+	  check-floorplan CHECK_DB=build/vr_lane/final/vr_lane.odb CHECK_STAGE=final)
+step-floorplan-top: step-top-flow
+	@$(call step,floorplan-top,$(STEP_MAKE) DESIGN=itapua_vr BUILD_DIR=build/itapua_vr \
+	  check-floorplan CHECK_DB=build/itapua_vr/final/itapua_vr.odb CHECK_STAGE=final)
+step-clock-lane: step-lane-signoff
+	@$(call step,clock-lane,$(STEP_MAKE) DESIGN=vr_lane BUILD_DIR=build/vr_lane clock-report \
+	  CLOCK_DB=build/vr_lane/final/vr_lane.odb CLOCK_SPEF='build/signoff/vr_lane/parasitics/{CORNER}.spef')
+step-clock-top: step-top-signoff step-clock-lane
+	@$(call step,clock-top,$(STEP_MAKE) DESIGN=itapua_vr BUILD_DIR=build/itapua_vr clock-report \
+	  CLOCK_DB=build/itapua_vr/final/itapua_vr.odb CLOCK_SPEF='build/signoff/itapua_vr/parasitics/{CORNER}.spef')
+step-drop: step-lane-signoff step-top-signoff
+	@$(call step,drop,$(STEP_MAKE) check-drop)
+step-flat-timing: step-lane-signoff step-top-signoff
+	@$(call step,flat-timing,$(STEP_MAKE) flat-timing)
 
 # =============================================================================
 # Own checks
