@@ -119,15 +119,18 @@ module xcheck_top_tb;
   // ===========================================================================
 
   // The broadcast commands are kept for the lane run, in binary so that the
-  // unknown bits of fields unused by a command kind stay exact
+  // unknown bits of fields unused by a command kind stay exact. The top
+  // keeps one copy of the broadcast registers per lane column; lane 0's
+  // column is recorded, as lane 0 receives it.
   integer record_file = 0;
   integer recorded    = 0;
 
   always @(posedge clk) begin
-    if (record_file != 0 && released && dut.bc_valid === 1'b1) begin
-      $fdisplay(record_file, "%b", {1'b0, dut.bc_kind, dut.bc_band, dut.bc_tile, dut.bc_order,
-                                    dut.bc_fill, dut.bc_opaque, dut.bc_x, dut.bc_slope,
-                                    dut.bc_inverse, dut.bc_y0, dut.bc_y1, dut.bc_winding});
+    if (record_file != 0 && released && dut.bc_valid[0] === 1'b1) begin
+      $fdisplay(record_file, "%b", {1'b0, dut.bc_kind[1:0], dut.bc_band[1:0], dut.bc_tile[2:0],
+                                    dut.bc_order[7:0], dut.bc_fill[0], dut.bc_opaque[0],
+                                    dut.bc_x[23:0], dut.bc_slope[18:0], dut.bc_inverse[19:0],
+                                    dut.bc_y0[11:0], dut.bc_y1[11:0], dut.bc_winding[0]});
       recorded = recorded + 1;
     end
   end
