@@ -111,122 +111,6 @@ foreach net [$block getNets] {
   dict set net_state [$net getName] [eco::net_pins $net]
 }
 
-# =============================================================================
-# Wide clock leaf nets
-# =============================================================================
-
-# The tree builder put registers up to 156 um apart on one leaf net
-# (top-route-6: clknet_leaf_251_clk_regs from x = 328 to 484 um, 16
-# registers of u_output_buffer and u_output_stage; clknet_leaf_259_clk_regs
-# over 127 um). The leaf wire's resistance, not its buffer, set their clock
-# pins' slew: 61.2 ps at TT on sign-off's parasitics against the limit of
-# 60, 68.3 ps at SS. An SLVT buffer of the same size gave 59.6 ps at TT and
-# a BUFx24 58.3 ps, in a trial on that database: not enough margin. Such a
-# net is split at the widest gap between its registers, along its longer
-# side, and the group farther from the buffer gets a buffer of the same
-# type at its centre, fed from the leaf buffer's input net, so that both
-# stay at the same depth of the tree. A net is split while a register clock
-# pin on it is over ECO_CLOCK_SLEW at SS and its widest gap is over
-# eco::split_gap.
-namespace eval eco {
-  variable split_gap 20.0
-}
-proc eco::sink_centre {iterm} {
-  set box [[$iterm getInst] getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-proc eco::split_leaf {net index} {
-  global block
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend sinks [list $iterm {*}[eco::sink_centre $iterm]]
-    }
-  }
-  if {$driver eq "" || [llength $sinks] < 4} {
-    return 0
-  }
-  set buffer [$driver getInst]
-  set master [$buffer getMaster]
-  set input [$buffer findITerm A]
-  if {![string match BUF* [$master getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
-    return 0
-  }
-  set xs [lsort -integer [lmap s $sinks {lindex $s 1}]]
-  set ys [lsort -integer [lmap s $sinks {lindex $s 2}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-  set sinks [lsort -integer -index $axis $sinks]
-  set gap 0
-  set cut 0
-  for {set i 1} {$i < [llength $sinks]} {incr i} {
-    set d [expr {[lindex $sinks $i $axis] - [lindex $sinks [expr {$i - 1}] $axis]}]
-    if {$d > $gap} {
-      set gap $d
-      set cut $i
-    }
-  }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  if {$gap < $eco::split_gap * $dbu} {
-    return 0
-  }
-  set groups [list [lrange $sinks 0 [expr {$cut - 1}]] [lrange $sinks $cut end]]
-  set centres {}
-  foreach group $groups {
-    set sx 0
-    set sy 0
-    foreach s $group {
-      incr sx [lindex $s 1]
-      incr sy [lindex $s 2]
-    }
-    lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-  }
-  lassign [$buffer getLocation] bx by
-  set far 0
-  set best -1
-  foreach centre $centres i {0 1} {
-    set d [expr {abs([lindex $centre 0] - $bx) + abs([lindex $centre 1] - $by)}]
-    if {$d > $best} {
-      set best $d
-      set far $i
-    }
-  }
-  set name clkbuf_split_$index
-  set new [odb::dbInst_create $block $master $name]
-  set new_net [odb::dbNet_create $block clknet_split_$index]
-  $new_net setSigType CLOCK
-  [$new findITerm A] connect [$input getNet]
-  [$new findITerm Y] connect $new_net
-  foreach s [lindex $groups $far] {
-    set iterm [lindex $s 0]
-    $iterm disconnect
-    $iterm connect $new_net
-  }
-  lassign [lindex $centres $far] cx cy
-  $new setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
-  $new setPlacementStatus PLACED
-  puts [format "eco.tcl: %s split at a gap of %.1f um: %d registers on %s at (%.1f, %.1f) um" \
-    [$net getName] [expr {double($gap) / $dbu}] [llength [lindex $groups $far]] $name \
-    [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
-  return 1
-}
-set wide {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
-    dict set wide [get_full_name [get_nets -of_objects $pin]] 1
-  }
-}
-set split 0
-foreach name [dict keys $wide] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [eco::split_leaf $net $split]} {
-    incr split
-  }
-}
-puts "eco.tcl: $split clock leaf nets split for clock pin slew over $::env(ECO_CLOCK_SLEW) ps at SS"
-
 # The clock steps below (ECO_CLOCK = 1) move clock pins and grow clock
 # buffers, and the nets that they touch must be routed again. In a trial on
 # run top-route-2 the detailed router routed those clock nets on the
@@ -326,6 +210,125 @@ eco::report "After the clock gates and hold buffers"
 # =============================================================================
 
 global_route -start_incremental
+
+# =============================================================================
+# Wide clock leaf nets
+# =============================================================================
+
+# The tree builder put registers up to 156 um apart on one leaf net
+# (top-route-6: clknet_leaf_251_clk_regs from x = 328 to 484 um, 16
+# registers of u_output_buffer and u_output_stage; clknet_leaf_259_clk_regs
+# over 127 um). The leaf wire's resistance, not its buffer, set their clock
+# pins' slew: 61.2 ps at TT on sign-off's parasitics against the limit of
+# 60, 68.3 ps at SS. An SLVT buffer of the same size gave 59.6 ps at TT and
+# a BUFx24 58.3 ps, in a trial on that database: not enough margin. Such a
+# net is split at the widest gap between its registers, along its longer
+# side, and the group farther from the buffer gets a buffer of the same
+# type at its centre, fed from the leaf buffer's input net, so that both
+# stay at the same depth of the tree. A net is split while a register clock
+# pin on it is over ECO_CLOCK_SLEW at SS and its widest gap is over
+# eco::split_gap. The nets are made once the incremental global route has
+# started: made before it, they got no guides, and the detailed router left
+# them unrouted (a trial on run top-route-6).
+namespace eval eco {
+  variable split_gap 20.0
+}
+proc eco::sink_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc eco::split_leaf {net index} {
+  global block
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks [list $iterm {*}[eco::sink_centre $iterm]]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 4} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  set master [$buffer getMaster]
+  set input [$buffer findITerm A]
+  if {![string match BUF* [$master getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+    return 0
+  }
+  set xs [lsort -integer [lmap s $sinks {lindex $s 1}]]
+  set ys [lsort -integer [lmap s $sinks {lindex $s 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set gap 0
+  set cut 0
+  for {set i 1} {$i < [llength $sinks]} {incr i} {
+    set d [expr {[lindex $sinks $i $axis] - [lindex $sinks [expr {$i - 1}] $axis]}]
+    if {$d > $gap} {
+      set gap $d
+      set cut $i
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {$gap < $eco::split_gap * $dbu} {
+    return 0
+  }
+  set groups [list [lrange $sinks 0 [expr {$cut - 1}]] [lrange $sinks $cut end]]
+  set centres {}
+  foreach group $groups {
+    set sx 0
+    set sy 0
+    foreach s $group {
+      incr sx [lindex $s 1]
+      incr sy [lindex $s 2]
+    }
+    lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+  }
+  lassign [$buffer getLocation] bx by
+  set far 0
+  set best -1
+  foreach centre $centres i {0 1} {
+    set d [expr {abs([lindex $centre 0] - $bx) + abs([lindex $centre 1] - $by)}]
+    if {$d > $best} {
+      set best $d
+      set far $i
+    }
+  }
+  set name clkbuf_split_$index
+  set new [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block clknet_split_$index]
+  $new_net setSigType CLOCK
+  [$new findITerm A] connect [$input getNet]
+  [$new findITerm Y] connect $new_net
+  foreach s [lindex $groups $far] {
+    set iterm [lindex $s 0]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  lassign [lindex $centres $far] cx cy
+  $new setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+  $new setPlacementStatus PLACED
+  puts [format "eco.tcl: %s split at a gap of %.1f um: %d registers on %s at (%.1f, %.1f) um" \
+    [$net getName] [expr {double($gap) / $dbu}] [llength [lindex $groups $far]] $name \
+    [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+  return 1
+}
+set wide {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+    dict set wide [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+set split 0
+foreach name [dict keys $wide] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [eco::split_leaf $net $split]} {
+    incr split
+  }
+}
+puts "eco.tcl: $split clock leaf nets split for clock pin slew over $::env(ECO_CLOCK_SLEW) ps at SS"
+
 # The detailed route lengthens some nets beyond the estimates that repair
 # judged new nets by: on run top-route-6, 3 pins were over the slew limit
 # after the route, against none after repair. Slew and capacitance are
@@ -476,6 +479,19 @@ puts "eco.tcl: wires of $cleared more nets removed"
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $out_dir/congestion.rpt
 global_connect
+
+# Every net of two pins or more needs guides, or the detailed router leaves
+# it open and the stage fails only after the route
+set unguided {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2
+      && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "eco.tcl: [llength $unguided] nets have no global route guides: [lrange $unguided 0 9]"
+}
 
 detailed_route \
   -output_drc $out_dir/drc.rpt \
