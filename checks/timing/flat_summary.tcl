@@ -18,20 +18,24 @@ if {![llength $result_files]} {
 
 # Label, key and format of each row
 set rows {
-  {"Setup slack, all paths"         setup_worst_ps                %.1f}
+  {"Setup slack, between pins"     setup_worst_ps                %.1f}
   {"Setup slack, top to lane"       setup_into_lane_worst_ps      %.1f}
   {"Setup slack, lane to top"       setup_out_of_lane_worst_ps    %.1f}
-  {"Setup violations, all"          setup_violating               %d}
+  {"Setup violations, between pins" setup_violating              %d}
   {"Setup violations, top to lane"  setup_into_lane_violating     %d}
   {"Setup violations, lane to top"  setup_out_of_lane_violating   %d}
-  {"Hold slack, all paths"          hold_worst_ps                 %.1f}
+  {"Hold slack, between pins"      hold_worst_ps                 %.1f}
   {"Hold slack, top to lane"        hold_into_lane_worst_ps       %.1f}
   {"Hold slack, lane to top"        hold_out_of_lane_worst_ps     %.1f}
-  {"Hold violations, all"           hold_violating                %d}
+  {"Hold violations, between pins" hold_violating                %d}
   {"Hold violations, top to lane"   hold_into_lane_violating      %d}
   {"Hold violations, lane to top"   hold_out_of_lane_violating    %d}
   {"Endpoints, top to lane"         setup_into_lane_endpoints     %d}
   {"Endpoints, lane to top"         setup_out_of_lane_endpoints   %d}
+  {"Setup slack, any path"          setup_any_worst_ps            %.1f}
+  {"Setup violations, any path"     setup_any_violating           %d}
+  {"Hold slack, any path"           hold_any_worst_ps             %.1f}
+  {"Hold violations, any path"      hold_any_violating            %d}
   {"Lane drivers, no parasitics"    lane_unannotated              %d}
   {"Run time, s"                    seconds                       %.0f}
 }
@@ -48,6 +52,7 @@ foreach file $result_files {
   set channel [open $file]
   set values {}
   set paths {}
+  set worst {}
   foreach line [split [string trimright [read $channel]] \n] {
     set words [regexp -all -inline {\S+} $line]
     if {[lindex $words 0] eq "path"} {
@@ -55,6 +60,11 @@ foreach file $result_files {
         fail "$file: unreadable line '$line'"
       }
       lappend paths [lrange $words 1 end]
+    } elseif {[lindex $words 0] eq "worst"} {
+      if {[llength $words] != 5 || ![string is double -strict [lindex $words 2]]} {
+        fail "$file: unreadable line '$line'"
+      }
+      lappend worst [lrange $words 1 end]
     } elseif {[llength $words] == 2} {
       dict set values {*}$words
     } else {
@@ -75,6 +85,7 @@ foreach file $result_files {
     }
   }
   dict set values paths $paths
+  dict set values worst $worst
   lappend sessions $values
 }
 
@@ -111,6 +122,9 @@ if {[dict get $first estimated]} {
 }
 puts $out ""
 puts $out "Slack in ps. Crossing paths run through a lane input (top to lane) or a lane output (lane to top)."
+puts $out "Paths between pins (registers, SRAMs) are judged. Paths from or to the top's ports (any path) are reported,"
+puts $out "not judged: their budgets refer to the register nearest the mean clock arrival, which in the flat"
+puts $out "netlist is chosen among the lanes' registers too; sign-off judges them on the top."
 puts $out ""
 
 set header [format "%-32s" ""]
@@ -143,6 +157,17 @@ foreach session $sessions {
   puts $out "[dict get $session mode] [dict get $session corner]"
   foreach path [dict get $session paths] {
     lassign $path check crossing slack start end
+    puts $out [format "  %-5s %8.1f  %s -> %s" $check $slack $start $end]
+  }
+}
+
+puts $out ""
+puts $out "Five worst paths of each run, crossing or not:"
+foreach session $sessions {
+  puts $out ""
+  puts $out "[dict get $session mode] [dict get $session corner]"
+  foreach path [dict get $session worst] {
+    lassign $path check slack start end
     puts $out [format "  %-5s %8.1f  %s -> %s" $check $slack $start $end]
   }
 }

@@ -175,10 +175,63 @@ proc crossing_paths {path_ends} {
 
 set results {}
 set worst_paths {}
+set worst_any {}
 foreach {check side} {setup max hold min} {
-  dict set results ${check}_worst_ps [sta::worst_slack -$side]
-  dict set results ${check}_violating [sta::endpoint_violation_count $side]
+  # Paths between pins are judged here. Port paths are sign-off's:
+  # the SDC refers the port budgets to the register whose clock arrival is
+  # nearest the mean (at_mean_arrival), and in the flat netlist that
+  # register is chosen among the lanes' registers too, so the reference
+  # moves from the top's registers into a lane (top-route-6: u_lane6 at
+  # 497 ps at SS) and the port paths are timed against another budget than
+  # the one that the top is signed off and integrated with. They are
+  # reported, not judged.
+  # A port is named without a hierarchy separator, a pin with one. Every
+  # endpoint's worst path within 100 ps of failing is read, SRAM paths
+  # included, and those from or to a port are left out.
+  set judged_worst ""
+  set judged_violating 0
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 100] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end   [get_full_name [get_property $path_end endpoint]]
+    if {[string first / $start] < 0 || [string first / $end] < 0} {
+      continue
+    }
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$judged_worst eq "" || $slack < $judged_worst} {
+      set judged_worst $slack
+    }
+    if {$slack < 0} {
+      incr judged_violating
+    }
+  }
+  # With none within 100 ps, the worst register to register path stands
+  # for them: every path between pins then has more than 100 ps
+  if {$judged_worst eq ""} {
+    set reg_paths [find_timing_paths -path_delay $side -from $register_clocks \
+                     -to [all_registers -data_pins] -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $reg_paths]} {
+      fail "no register to register $check path"
+    }
+    set judged_worst [sta::time_sta_ui [[lindex $reg_paths 0] slack]]
+    if {$judged_worst < 100} {
+      fail "$check: a register path of [format %.1f $judged_worst] ps was missed among the paths within 100 ps"
+    }
+  }
+  dict set results ${check}_worst_ps $judged_worst
+  dict set results ${check}_violating $judged_violating
+  dict set results ${check}_any_worst_ps [sta::worst_slack -$side]
+  dict set results ${check}_any_violating [sta::endpoint_violation_count $side]
   progress "$check timed"
+
+  # The five worst paths of any kind, crossing or not, so that a miss off
+  # the crossing paths is named too
+  foreach path [crossing_paths [find_timing_paths -path_delay $side -group_path_count 5 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint]] {
+    lappend worst_any [concat $check $path]
+  }
+  report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
+    -format full_clock -fields {capacitance slew} -digits 1 > $out_dir/worst_$check.rpt
 
   set crossing_all {}
   foreach {crossing pins} [list into_lane $lane_inputs out_of_lane $lane_outputs] {
@@ -243,6 +296,10 @@ dict for {key value} $results {
 foreach path $worst_paths {
   lassign $path check slack crossing start end
   puts $result [format "path %s %s %.1f %s %s" $check $crossing $slack $start $end]
+}
+foreach path $worst_any {
+  lassign $path check slack start end
+  puts $result [format "worst %s %.1f %s %s" $check $slack $start $end]
 }
 close $result
 puts "flat_timing.tcl: $mode $corner done in [dict get $results seconds] s"
