@@ -341,18 +341,28 @@ sign-off runs and links the top with its eight lane instances as netlists.
 It reads the top's SPEF once and the lane's SPEF once for each instance
 (``read_spef -path u_laneN``). OpenSTA then times the whole design with the
 top's constraints at SS and FF, in func and shift, one session each. For each
-run the summary gives the worst setup and hold slack of all paths and of the
-paths through a lane input (top to lane) or a lane output (lane to top), the
-violating endpoints of each and the five worst crossing paths. The check
-passes when no run has a negative slack and every lane driver with a net has
-parasitics. A missing file, a SPEF of another design, a link without exactly
+run the summary gives the worst setup and hold slack of the paths between
+pins (registers, SRAMs, lane boundaries), of the paths through a lane input
+(top to lane) or a lane output (lane to top), and of any path, ports
+included; the violating endpoints of each; the five worst crossing paths;
+and the five worst paths of any kind. The check passes when no run has a
+negative slack between pins and every lane driver with a net has
+parasitics. Paths from or to the top's ports are reported and not judged:
+the SDC refers the port budgets to the register whose clock arrival lies
+nearest the mean (sign-off's ``at_mean_arrival``), and in the flat netlist
+that register is chosen among the lanes' registers too. On run top-route-6
+it was a lane 6 register at 497 ps at SS, about 125 ps after the top's
+mean, which put 58 endpoints behind ``m_axis_tready`` at -12.4 ps against
+a budget that the top is neither signed off nor integrated with; sign-off
+times those paths on the top with its own reference. The judged paths are
+each endpoint's worst path within 100 ps of failing whose start and end are
+pins. With none within 100 ps, the worst register-to-register path stands
+for them, and the check stops if that one is under 100 ps. A missing file, a SPEF of another design, a link without exactly
 eight lanes, a register without a clock edge or a crash stops it with exit
 status 2. The kit's clock gate passes no rising edge in OpenSTA while its SE
 pin is held at 1, so SE is set to don't-care before the constraints are read,
 because the registers behind every clock gate would otherwise go untimed in
-shift. The port delays count from the mean arrival over all flat registers,
-lanes included, where sign-off counts the top's own registers only; this
-affects port paths alone. ``make flat-timing-broken`` removes the lane SPEF
+shift. ``make flat-timing-broken`` removes the lane SPEF
 from one copy and cuts it to 1000 nets in another, and both must fail.
 
 4.6 Clock tree report
