@@ -679,14 +679,14 @@ Level       Recovery   RVT             LVT            SLVT         TT leakage
 ==========  =========  ==============  =============  ===========  ===========
 Lane        before     43,246 (82.6%)  8,602 (16.4%)  503 (1.0%)   18.49 uW
 Lane        after      48,242 (92.2%)  3,862 (7.4%)   247 (0.5%)   12.97 uW
-Top cells   before     57,543 (95.5%)  2,477 (4.1%)   239 (0.4%)   13.98 uW
-Top cells   after      58,480 (97.0%)  1,641 (2.7%)   138 (0.2%)   12.11 uW
+Top cells   before     57,553 (95.5%)  2,484 (4.1%)   243 (0.4%)   14.04 uW
+Top cells   after      58,407 (96.9%)  1,723 (2.9%)   150 (0.2%)   12.32 uW
 ==========  =========  ==============  =============  ===========  ===========
 
 Lane figures are from run lane-route-3, top figures (the top's own cells,
-lanes and SRAMs left out) from run top-route-6. With its eight lanes the
-whole block holds 479,067 standard cells (RVT 92.8%, SLVT 0.4%) and 115.9
-uW of standard-cell leakage at TT after recovery (161.9 uW before).
+lanes and SRAMs left out) from run top-route-7b. With its eight lanes the
+whole block holds 479,088 standard cells (RVT 92.7%, SLVT 0.4%) and 116.1
+uW of standard-cell leakage at TT after recovery (162.0 uW before).
 
 12 RTL freeze
 =============
@@ -705,4 +705,17 @@ um2 of cells and taps, 5.5% more than its scan netlist, and the top's global
 route found the spine short of horizontal tracks beside the SRAMs. The
 outline of section 9 (lane 115.776 x 118.800 um, top 498.528 x 332.640 um)
 follows from those two results. It is to join the limits as a goal on
-``die_area_um2`` once a pass on it is signed off.
+``die_area_um2`` once a pass on it is signed off. Its figures, as sign-off
+reads them from the routed databases (lane: lane-route-3 and the lane of
+the clean ``make signoff``; top: top-route-7):
+
+=====  ======================  ======================  ============  =============
+Level  Die (um)                Core (um)               Die (um2)     Core (um2)
+=====  ======================  ======================  ============  =============
+Lane   115.776 x 118.800       113.616 x 116.640       13,754.2      13,252.2
+Top    498.528 x 332.640       494.208 x 328.320       165,830.4     162,258.4
+=====  ======================  ======================  ============  =============
+
+The top's core holds the eight lanes and eight SRAMs (114,106.5 um2 of
+macros) and 8,439.3 um2 of its own cells: 75.6% of the core in sign-off's
+count.

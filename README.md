@@ -8,42 +8,47 @@ of each path, front to back, sixteen pixels a beat. It is built on ASAP7 at
 1.0625 GHz (941 ps at SS) as a top level, `itapua_vr`, with eight hardened
 lane partitions, `vr_lane`, and eight SRAM macros.
 
-![Routed top](runs/top-route-6.png)
+![Routed top](runs/top-route-7.png)
 
 The routed top's GDS down to its cells, M1 to M5: eight lanes in two rows,
 the spine with its SRAMs between them, the keep-out north of the spine
-east of the middle channel (run top-route-6, `make gds-image`).
+east of the middle channel (run top-route-7, `make gds-image`).
 
 ## Status
 
-Figures of this README come from commit 8c90a1b (flow) unless a row names
+Figures of this README come from commit ff622fe (flow) unless a row names
 another; the records are in `runs/`.
 
 The lane, `vr_lane`, is signed off after leakage recovery:
-`signoff run signoff/vr_lane.toml` gives SIGNOFF PASS, 27 items, with setup
+`signoff run signoff/vr_lane.toml` gives SIGNOFF PASS, with setup
 +10.1 ps at SS, hold +4.2 ps at FF and 56.0% utilization (run lane-route-3,
-flow of commits aa25c18 and 8c90a1b, RTL unchanged since 24a0f2f). Leakage
-recovery took its TT leakage from 18.49 to 12.97 uW and RVT from 82.6% to
-92.2% of its cells; the cells on its boundary paths keep their cells, so
-its views changed only in the last digits.
+flow of commits aa25c18 and 8c90a1b, RTL unchanged since 24a0f2f). A
+`make signoff` from a clean checkout rebuilt it with the same figures
+(setup 10.149 ps, hold 4.171 ps in `runs/signoff.csv`) and SIGNOFF PASS.
+Leakage recovery took its TT leakage from 18.49 to 12.97 uW and RVT from
+82.6% to 92.2% of its cells; the cells on its boundary paths keep their
+cells, so its views changed only in the last digits.
 
-The top, `itapua_vr`, was passed through the post-route repair stage and
-leakage recovery (run top-route-6): setup +20.7 ps and hold +9.6 ps after
-repair on the extracted route, +10.3 ps and +10.2 ps after recovery. Its
-sign-off run passed every timing item (setup and hold at SS, TT and FF in
-both modes), LVS, the gate-level simulation, the RTL proof and
-equivalence, static drop and power, but failed routing with 29,890
-minimum-area markers on M2 and thousands more: the repair stage wrote its
-database after extracting it, which rewrites every net's wires. The stage
-now writes before extracting (commit b829c28), and the top is being rebuilt
-from it (top-route-7). The top is not signed off; its open items are rows
-of `signoff/pending`.
+The top, `itapua_vr`, is not signed off. Run top-route-7 (flow ff622fe)
+passes every sign-off item that it was run on except two: electrical,
+with 6 pins over the slew limit at SS (worst 351 ps against 320, on scan
+input nets that run 120 um from the south edge into the spine), and DRC,
+whose judgement on it is given in `runs/top-route-7.rst`. Setup is +7.4 ps
+at SS and hold +8.0 ps at FF on sign-off's parasitics; routing, clocks
+(clock pin slew 47.3 ps, after the repair stage split two leaf nets that
+spanned up to 156 um), LVS, the gate-level simulation, the RTL proof,
+equivalence, power and static drop pass. The items were judged in runs
+with `--only` on the top's final database, not in one sign-off run; the
+open items are rows of `signoff/pending`.
 
-The top was built against the lane's views of lane-route-2 and is signed
-off against those of lane-route-3, which differ by at most 0.006 ps in four
-values a corner; its stages were not run again for that difference. A
-`make signoff` from a clean checkout, which rebuilds the top on the new
-views, has not been run, so there is no release 1.0 yet (see Release).
+`make signoff` now runs its steps side by side. Its first run from a clean
+checkout (commit e7041a7, with eco.tcl of 13f0b6f taken in before its repair
+stage) rebuilt the lane, its views and its sign-off (SIGNOFF PASS) and the
+top through its repair stage with the same reports as top-route-7, and was
+stopped at the top's leakage stage once the recovery margin of ff622fe had
+been found; it is being run again in the same checkout at ff622fe, which
+reruns only the stages whose inputs changed. There is no release 1.0 yet
+(see Release).
 
 The RTL is frozen (specification section 12). One change has been made
 under the freeze since the first pass: the broadcast registers have one copy
@@ -56,9 +61,9 @@ Targets against measured results are given below. Each figure names its run
 |---|---|---|---|---|
 | Crossing rate | 8.0 a cycle | 8.00 | bench workload, 3d22b67 | met |
 | Output rate | 16.0 pixels a cycle | 16.00 | bench workload, 3d22b67 | met |
-| Bench runs | all pass | 14 of 14 items (lane and top) | lane-route-3, 8c90a1b; top-route-6, 8c90a1b | met |
+| Bench runs | all pass | 14 of 14 items (lane and top) | lane-route-3, 8c90a1b; top-route-7a, 80ce44c | met |
 | Lane mutants | 85% of the draw | 27 of 30, 19 of 20 | lane-route-3, 8c90a1b | met |
-| Top mutants | 85% of the draw | 29 of 30 and 19 of 20, equivalent mutants left out (survivors: a lane reset stuck at 0, a hold stuck at 1; see Open items) | top-route-6 sign-off, 8c90a1b | met |
+| Top mutants | 85% of the draw | 2 of 2 items pass, equivalent mutants left out (top-route-6 draw: 29 of 30 and 19 of 20; survivors: a lane reset stuck at 0, a hold stuck at 1; see Open items) | top-route-7a sign-off, 80ce44c | met |
 | Coverage | 90% lines and branches | lane 100% and 100%; top 100% and 99.3% | lane-route-2; CI 031682d | met |
 | Lane cells | 26,000 (estimate, corrected) | 50,135 synthesized | lane-synth-1, 294ca29 | estimate corrected |
 | Top cells | 1.5 x 53,000 = 79,500 | 53,757 synthesized (sign-off count) | `signoff --only lock,size` on top-route-4's netlist, 8e39670 | met |
@@ -69,19 +74,20 @@ Targets against measured results are given below. Each figure names its run
 | Lane clock | slew 60 ps at TT | latency 268 ps, skew 33 ps, slew 27.3 ps | lane-route-3, 8c90a1b | met |
 | Lane insertion delay | a lane target | routed SS 237, TT 176, FF 142 ps | lane-route-3 (clock report on its sign-off parasitics), 8c90a1b | recorded |
 | Lane Vt mix and leakage | SLVT at most 35%, RVT at least 30% | after recovery 92.2% RVT, 7.4% LVT, 0.5% SLVT, 12.97 uW at TT; before 82.6%, 16.4%, 1.0%, 18.49 uW | lane-route-3, 8c90a1b | met |
-| Outline | 3:2 | 498.528 x 332.640 um (1.499) | top-route-4, 8e39670 | met at floorplan |
+| Outline | 3:2 | top die 498.528 x 332.640 um (1.499, 165,830.4 um2), core 494.208 x 328.320 um (162,258.4 um2); lane die 115.776 x 118.800 um (13,754.2 um2), core 113.616 x 116.640 um (13,252.2 um2) | top-route-7, ff622fe; lane-route-3, 8c90a1b | met |
 | Channels | at most 12 um | 10.368 um | top-route-4, 8e39670 | met |
 | Keep-out | 20 x 20 um, north half, no cells, no routing below M5 | 20.088 x 20.250 um, blockages on M1 to M4 | top-route-4 floorplan check, 8e39670 | met at floorplan |
 | Spine track demand | (derived) | worst cut 41% over the SRAMs, 29% elsewhere | top-route-4 placement (trial), c62e9dd | recorded |
 | Top global route | no overflow | 0 overflow, 44 s; setup +10.1 ps, hold +11.7 ps after repair | top-route-4, 8f727ce | met |
-| Top hold buffers | few at the boundary | 2,510 after the tree, 267 more at global route | top-route-4, 8e39670 | open (thousands) |
-| Top routed timing | met at SS and FF | every setup and hold item met in func and shift, on a database with rewritten wires (top-route-5: hold -2.6 ps at FF) | top-route-6, 8c90a1b | open: routing failed on the same database |
-| Top clock | lanes level with the top's registers, slew 60 ps at TT | port register skew within limit; 4 clock pins at 61.0 ps slew at TT (top-route-6 not judged) | top-route-5, 59a77e9 | open, in signoff/pending |
-| Top DRC, LVS, routing | clean | LVS pass; routing FAIL, 29,890 minimum-area markers on M2 and more, from the repair stage's write after extraction; DRC not judged | top-route-6, 8c90a1b | open, in signoff/pending |
-| Top static drop | 1.7% | ir item passes | top-route-6, 8c90a1b | met |
-| Static drop, combined | 2% per rail | last: 1.01% VDD, 1.15% VSS | top-route-2, 6423e2b | met on the first floorplan |
-| Top Vt mix and leakage | SLVT at most 35%, RVT at least 30% | after recovery 97.0% RVT, 2.7% LVT, 0.2% SLVT, 12.11 uW at TT (top cells); before 95.5%, 4.1%, 0.4%, 13.98 uW | top-route-6, 8c90a1b | met |
-| Flat timing across the hierarchy | met | crossing paths pass: setup +61.8 ps top to lane, +101.5 ps lane to top at SS; hold +26.7 / +24.2 ps at FF; one top endpoint at -1.8 ps | top-route-4, 8f727ce | open (one endpoint) |
+| Top hold buffers | few at the boundary | 3,153 in the final netlist (2,510 after the tree, 267 at global route, 227 in the repair stage and more since top-route-4) | top-route-7, ff622fe | open (thousands) |
+| Top routed timing | met at SS and FF | every setup and hold item met in func and shift: setup +7.4 ps at SS, hold +8.0 ps at FF (top-route-7a: setup -2.7 ps at SS on a port path, before the recovery margin) | top-route-7b, ff622fe | met |
+| Top clock | lanes level with the top's registers, slew 60 ps at TT | clocks item passes: clock pin slew 47.3 ps, port register skew 32.3 ps, latency 454.4 ps at SS; top register skew 62.2 ps at SS, lanes 0.2 to 13.8 ps after the top's mean at SS | top-route-7b, ff622fe | met |
+| Top DRC, LVS, routing | clean | routing pass (every rule; the item's one failure was its stale pending row, since removed); LVS pass, 7 of 7; DRC: see runs/top-route-7.rst | top-route-7, ff622fe | routing and LVS met; DRC in signoff/pending |
+| Top slew and capacitance | within the Liberty limits | 6 pins over the slew limit at SS (worst scan_cell_113/A 351 ps against 320), 1 at TT and FF (wire15032/A 322 ps); capacitance met | top-route-7b, ff622fe | open, in signoff/pending |
+| Top static drop | 1.7% | ir item passes; 0.827% VDD, 0.868% VSS | top-route-7a, 80ce44c | met |
+| Static drop, combined | 2% per rail | 0.947% VDD, 0.974% VSS (top 0.827 / 0.868, lane 0.120 / 0.106) | top-route-7a with lane-route-3, 80ce44c | met |
+| Top Vt mix and leakage | SLVT at most 35%, RVT at least 30% | after recovery 96.9% RVT, 2.9% LVT, 0.2% SLVT, 12.32 uW at TT (top cells); before 95.5%, 4.1%, 0.4%, 14.04 uW | top-route-7b, ff622fe | met |
+| Flat timing across the hierarchy | met | FLAT TIMING PASS: paths between pins +10.1 ps setup at SS, +2.9 ps hold at FF; crossing paths setup +61.6 ps top to lane, +72.9 ps lane to top at SS, hold +24.4 / +25.0 ps at FF; port paths reported apart (-3.3 ps at SS against a reference moved into a lane) | top-route-7b with lane-route-3, ff622fe | met |
 
 ## Layout of the repository
 
@@ -126,7 +132,7 @@ Other targets:
 | `make DESIGN=itapua_vr lane-views` | The routed lane's timing views, one corner a session, extracted as sign-off extracts |
 | `make DESIGN=itapua_vr` | The top from RTL to GDS, built on the routed lane's views, at 8 threads (detailed routing at 12), with the post-route repair stage (top-route-4: synthesis to placement 20 min, clock tree 8 min, global route stage 13 min) |
 | `make DESIGN=itapua_vr track-demand` | Horizontal track demand across vertical cuts of the spine on the placed top (`TRACK_DB=` for another database) |
-| `make DESIGN=itapua_vr eco` | Post-route repair of the top (`flow/scripts/eco.tcl`): extraction as sign-off extracts, repair of slew, capacitance, setup and hold, and the whole block routed again on its guides; `ECO_CLOCK=1` adds its clock steps (clock gates on earlier taps, delay ahead of early lanes, larger leaf buffers), which do not yet route well; `ECO_STAGE=` on the command line builds the final stage from the routed database without the stage |
+| `make DESIGN=itapua_vr eco` | Post-route repair of the top (`flow/scripts/eco.tcl`): extraction as sign-off extracts, split of clock leaf nets whose registers lie far apart, repair of slew, capacitance (both with a 10% margin), setup and hold, and the whole block routed again on its guides; `ECO_CLOCK=1` adds its clock steps (clock gates on earlier taps, delay ahead of early lanes, larger leaf buffers), which do not yet route well; `ECO_STAGE=` on the command line builds the final stage from the routed database without the stage |
 | `make DESIGN=... views` | Hand-off views of a level's final database in `build/DESIGN/views`: GDS (the top's with the lanes merged), LEF, Liberty and SPEF at SS, TT and FF (one corner a session, from the SDC without its driving cell), netlist, SDC of each mode (`flow/views.mk`); built for the top of top-route-6 |
 | `make DESIGN=... leakage` | Leakage recovery on the database that the final stage reads (`flow/scripts/leakage.tcl`, settings in `flow/leakage.mk`): Vt steps by slack at SS with setup and hold checked at SS and FF, drive steps with `LEAKAGE_RESIZE=1`; on the final path of both levels, and the lane keeps its boundary-path cells so that its views hold |
 | `make DESIGN=... gds-image` | Picture of the level's final GDS down to its cells, M1 to M5 (`flow/scripts/gds_image.py`) |
@@ -137,53 +143,61 @@ Other targets:
 | `python3 model/gen_cases.py` | Regenerates `tests/cases` |
 
 `build/` holds every checkpoint. A stage is redone when the content of its
-inputs changes. The lane's flow takes 75 min at 8 threads and its sign-off
-run 21 minutes at 4 jobs (lane-route-3); the top's repair stage 38 min at
-12 threads, its leakage stage 6 min and its sign-off run about 55 minutes
-at 8 jobs (top-route-6). `make signoff` has not been run end to end from a
-clean checkout; the steps were run one by one in the runs named above.
+inputs changes. `make signoff` runs up to four steps side by side
+(`SIGNOFF_STEPS`): the lane's sign-off (4 jobs) and checks while the top is
+built, the top's views and checks while it is signed off (8 jobs). In its
+first run from a clean checkout, with other jobs on the machine, the lane's
+flow took 106 min, its views 4 min and its sign-off 26 min; the top's
+stages to global routing 32 min, detailed routing 42 min and the repair
+stage 59 min. The
+run was stopped before the top's recovery (Status), so its total is not
+measured.
 
 ## Open items
 
-- The top's sign-off: top-route-6 passed every timing item, LVS, the
-  gate-level simulation, the RTL proof, equivalence, static drop and power,
-  but failed routing on wires that the post-route repair stage had rewritten
-  by extracting before it wrote its database (fixed, b829c28). DRC, clock
-  and electrical items were not judged on it; top-route-5 had four clock
-  pins at 61.0 ps of slew at TT and nine slew misses. The top is being
-  rebuilt from the repair stage (top-route-7). Each item is a row of
-  `signoff/pending`.
-- The floorplan check of top-route-6 failed one item: `wire_layers` finds
-  shapes below M2 on two scan-enable nets of the repair stage's new buffers
-  (net14473, net14531), whose DEF shows only M1 pin starts. Not settled; it
-  is to be read again on the rebuilt top.
-- Flat timing on top-route-6 passes every crossing path but fails setup
-  by 12.4 ps at SS in func on 58 other endpoints, with 3,956 top drivers
-  unannotated; not read out, to be repeated on the rebuilt top. Leakage
-  recovery left the lane's setup at +10.1 ps, little room for a lane path
-  that is slower in the flat netlist than alone.
-- The top was built against the lane views of lane-route-2 and is signed
-  off against those of lane-route-3 (four values a corner differ, by at most
-  0.006 ps); its stages were kept with `make -o`. A clean `make signoff`
-  rebuilds it on the new views. The top's stages also depend on the lane's
-  database by date through the lane's abstract stamp, not on the views'
-  content, so any new lane database restarts the top from its scan stage.
-- Hold buffers: 2,510 after the top's clock tree, 267 more at global route
-  and 219 in the repair stage, where the target is hundreds. Most hold
-  endpoints before repair are scan inputs (272), SRAM inputs, whose views
-  ask about 50 ps of hold at every corner, and input ports (121). Clocking
-  the SRAMs 40 ps early cut the buffers by 5% only on a trial and was not
-  kept.
+- The top's sign-off: top-route-7 passes every item that it was judged on
+  except electrical (6 slew pins at SS, next item); its DRC is given in
+  `runs/top-route-7.rst`. The items were judged in runs with `--only`, not
+  in one run: the full run on the same flow is the `make signoff` under
+  way (Status). Each open item is a row of `signoff/pending`.
+- Slew: 6 pins at SS over 320 ps (worst `scan_cell_113/A` 351 ps), 1 at TT
+  and FF (`wire15032/A` 322 ps), on the nets of three scan inputs and of one
+  repair buffer, each about 120 um from the south edge into the spine through
+  a channel between lanes. The post-route repair stage judges the nets that
+  it makes as wire loads (EST-0027), so its buffers leave such nets long; a
+  placement estimate read ahead of the extracted parasitics stopped repair
+  (EST-0104). Three attempts have missed (flow repair, repair stage, repair
+  stage with a 10% slew margin); the next is a buffer at each scan input
+  port, placed at the port, in the floorplan.
+- Flat timing judges the paths between pins and reports port paths apart:
+  in the flat netlist the SDC refers the port budgets to a lane register
+  (verification document, section 4.5). Port paths read -3.3 ps at SS there
+  against +7.4 ps in sign-off. Leakage recovery left the lane's setup at
+  +10.1 ps, which flat timing reads the same.
+- The leakage stage keeps 25 ps of setup on the top because its
+  three-corner session refers the port budgets to another register than
+  sign-off's one-corner sessions (13.2 ps later at SS on top-route-7); the
+  reference itself is not yet made the same.
+- top-route-7 kept the top's stages up to routing from top-route-5, built
+  against the lane views of lane-route-2, which differ from lane-route-3's
+  by at most 0.006 ps in four values a corner (`make -o`). The clean
+  `make signoff` rebuilt them on lane-route-3's views, with the same clock
+  tree, global route, detailed route and repair stage reports. The top's
+  stages depend on the lane's database by date through the lane's abstract
+  stamp, not on the views' content, so a new lane database restarts the top
+  from its scan stage.
+- Hold buffers: 3,153 in the top's final netlist (top-route-7), where the
+  target is hundreds: 2,510 after the clock tree, 267 more at global route
+  (top-route-4) and 227 in the repair stage. Most hold endpoints before
+  repair are scan inputs (272), SRAM inputs, whose views ask about 50 ps of
+  hold at every corner, and input ports (121). Clocking the SRAMs 40 ps
+  early cut the buffers by 5% only on a trial and was not kept.
 - The lanes cannot be levelled with the top's registers at both corners by
   one delay chain: the lane's insertion scales 0.60 from SS to FF and the
   register tree's about 0.52, so the chain leaves the lanes about 25 ps
   early at SS and late at FF (specification section 10.3, design review F3).
-- `make signoff` has not been run end to end, and its run time is not
-  measured. From the stage times of lane-route-3 and top-route-6: the lane
-  75 min with recovery, its sign-off 21 min, the top about 3 h with the
-  repair stage (38 min) and recovery (6 min), the top's sign-off about 55
-  min at 8 jobs. The combined drop and flat timing were not run on a
-  signed-off top in this pass.
+- `make signoff` has not yet finished in one run from a clean checkout;
+  its run time is not measured (Status and Commands).
 - Four lane mutants of the draw survive, none visible under legal input: two
   lost resets of command valid bits (seen only after a one-cycle lane reset),
   a redundant tile-start condition and an unreachable saturation term. The
