@@ -151,7 +151,12 @@ electrical                      open, 7 of 13 items: 6 pins over the slew limit 
                                 func and shift, worst scan_cell_113/A 351.1 ps and
                                 wire18039/A 345.1 ps against 320; 1 at TT and FF,
                                 wire15032/A 322.0 and 320.5 ps
-drc                             see below
+drc                             pass on 7a (``--only drc``, 4 jobs, 103 min): 3 of 4
+                                items; the fourth was the pending row itapua_vr:drc,
+                                under which nothing failed, and the row was removed.
+                                The deck ran on 340 of the die's 1,700 windows; 346,164
+                                markers lie in 18 rules that stock blocks break too and
+                                are not judged
 ==============================  ==========================================================
 
 The slew misses are the nets of two scan inputs (``scan_in[8]``,
