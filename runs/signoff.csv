@@ -1,4 +1,21 @@
 name,figure,value
+itapua_vr,bench_crossings_per_cycle,8
+itapua_vr,bench_cycles,3537
+itapua_vr,bench_cycles_per_tile_two_edge,73
+itapua_vr,bench_pixels_per_cycle,16
+itapua_vr,cell_area_um2,8439.33
+itapua_vr,core_area_um2,162258
+itapua_vr,die_area_um2,165830
+itapua_vr,excepted_endpoints,4
+itapua_vr,exceptions,4
+itapua_vr,hold_slack_ns,0.007997
+itapua_vr,max_delays_ns,0.941
+itapua_vr,period_ns,0.941
+itapua_vr,power_mw,177.316
+itapua_vr,setup_slack_ns,0.007396
+itapua_vr,synth_cells,53757
+itapua_vr,timed_endpoints,44663
+itapua_vr,wire_length_um,601445
 vr_lane,bench_crossings_per_cycle,8
 vr_lane,bench_cycles,3537
 vr_lane,bench_cycles_per_tile_two_edge,73
@@ -8,10 +25,10 @@ vr_lane,core_area_um2,13252.2
 vr_lane,die_area_um2,13754.2
 vr_lane,excepted_endpoints,0
 vr_lane,exceptions,2
-vr_lane,hold_slack_ns,0.005659
+vr_lane,hold_slack_ns,0.004171
 vr_lane,period_ns,0.941
-vr_lane,power_mw,12.8413
-vr_lane,setup_slack_ns,0.022423
+vr_lane,power_mw,12.796
+vr_lane,setup_slack_ns,0.010149
 vr_lane,synth_cells,50135
 vr_lane,timed_endpoints,32230
-vr_lane,wire_length_um,221883
+vr_lane,wire_length_um,222577

@@ -197,30 +197,72 @@ A clean ``make signoff``
 ========================
 
 ``make signoff`` was started in a new clone of commit e7041a7, with a build
-folder of its own, while the runs above went on beside it. Two files were
-taken in from later commits before the stages that read them began:
-``flow/scripts/eco.tcl`` of 13f0b6f before the top's repair stage, and the
-flat timing scripts and ``signoff/pending`` of 0c9b36a before their steps.
-Its steps (``build/signoff/summary.txt``):
+folder of its own, while the runs above went on beside it on the same
+machine. It ran in three segments in that clone:
+
+1. From the empty build folder at e7041a7 (4 h 4 min). Files of later
+   commits were taken in before the stages that read them began:
+   ``flow/scripts/eco.tcl`` of 13f0b6f before the top's repair stage, the
+   flat timing scripts and ``signoff/pending`` of 0c9b36a before their
+   steps. The lane's flow (6,335 s), views (227 s) and sign-off (1,537 s,
+   SIGNOFF PASS, setup 10.149 ps and hold 4.171 ps, the figures of
+   lane-route-3), its Vt, floorplan, scan and clock checks passed. The
+   top's clock tree, global route and repair stage reports were the same as
+   those of the runs above, and its detailed route log the same but for its
+   times. The segment was stopped at the top's leakage stage once the
+   recovery margin of ff622fe was known: make reads ``flow/leakage.mk``
+   when it starts, so the new margin could not reach the running step.
+2. ``make signoff`` again in the same clone at ff622fe (51 min). It reran
+   the lane's recovery, whose settings file had changed, found the lane's
+   views unchanged, reran the top from its recovery stage (726 s), its
+   views, scan, Vt and floorplan checks, and the lane's sign-off (SIGNOFF
+   PASS again). It was stopped in the top's sign-off, which had read
+   ``signoff/pending`` with the DRC row at its start, after DRC had passed
+   on top-route-7 (a row under which nothing fails fails the run).
+3. At abb3fdb, without that row, the rest of the run's steps, with make's
+   own step targets: ``make -j 4 step-top-signoff step-clock-top step-drop
+   step-flat-timing`` with ``-o`` on the steps already done.
+
+The top's sign-off in the third segment (``signoff run
+signoff/itapua_vr.toml -j 8 --record``, 3,693 s): SIGNOFF OPEN, 27 items
+passed, electrical open (its pending row), lock, frozen, antenna, rebuilt,
+faults and record not applicable (the clone has no lock folder beside it,
+and ``--record`` wrote 17 figures to ``runs/signoff.csv``). Its figures are
+those of top-route-7b: setup +7.4 ps at SS, hold +8.0 ps at FF, clock slew
+47.3 ps, port register skew 32.3 ps, die 165,830.4 um2, core 162,258.4 um2,
+75.6% of it used. Combined drop 0.947% VDD, 0.974% VSS (DROP PASS); clock
+report as above. ``runs/signoff.csv`` is that run's record.
+
+The three segments together ran every step of ``make signoff`` once on the
+flow of ff622fe, but they are not one run, and the run time of an
+uninterrupted run is not measured: from the step times, with other jobs on
+the machine, about 5.5 h (lane flow 1.8 h, views 4 min, top flow 2.4 h,
+top sign-off 1.0 h, flat timing and the checks after it 17 min).
+
+The summary of the second and third segments (``build/signoff/summary.txt``;
+the first segment's lines are given above):
 
 ::
 
-    xprop                  pass     23 s
-    lane-flow              pass   6335 s
-    vt-lane                pass     38 s
-    floorplan-lane         pass     97 s
-    scan-lane              pass    144 s
-    lane-views             pass    227 s
-    lane-signoff           pass   1537 s  SIGNOFF PASS vr_lane: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
-    clock-lane             pass     94 s
+    xprop                  pass     19 s
+    lane-flow              pass    629 s
+    lane-views             pass      0 s
+    vt-lane                pass     31 s
+    floorplan-lane         pass     67 s
+    scan-lane              pass    118 s
+    top-flow               pass    726 s
+    vt-top                 pass     53 s
+    floorplan-top          pass    133 s
+    scan-top               pass    301 s
+    top-views              pass    353 s
+    lane-signoff           pass   1359 s  SIGNOFF PASS vr_lane: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    clock-lane             pass    120 s
+    top-signoff            pass   3693 s  SIGNOFF OPEN itapua_vr (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    drop                   pass      1 s
+    clock-top              pass    145 s
+    flat-timing            pass    989 s
 
-The lane's sign-off recorded setup 10.149 ps and hold 4.171 ps in
-``runs/signoff.csv``, the figures of lane-route-3. The top's clock tree,
-global route and repair stage reports were the same as those of the runs
-above, and its detailed route log was the same but for its times. The run
-was stopped at the top's leakage stage, after 4 h 4 min, once the recovery
-margin of ff622fe was known: make had read ``flow/leakage.mk`` when the
-step began, so the new margin could not reach it. ``make signoff`` was then
-started again in the same clone at ff622fe; it reran the lane's recovery
-(its settings file had changed), found the lane's views unchanged, and
-reran the top from its recovery stage.
+A step passes when its command exits 0; SIGNOFF OPEN exits 0 and is not a
+sign-off. Flat timing on these outputs: FLAT TIMING PASS, between pins
++10.1 ps of setup at SS and +2.9 ps of hold at FF, the figures of
+top-route-7b.

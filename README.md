@@ -29,25 +29,23 @@ Leakage recovery took its TT leakage from 18.49 to 12.97 uW and RVT from
 82.6% to 92.2% of its cells; the cells on its boundary paths keep their
 cells, so its views changed only in the last digits.
 
-The top, `itapua_vr`, is not signed off. Run top-route-7 (flow ff622fe)
-passes every sign-off item that it was run on except electrical, with 6
-pins over the slew limit at SS (worst 351 ps against 320, on scan input
-nets that run 120 um from the south edge into the spine). Setup is +7.4 ps
-at SS and hold +8.0 ps at FF on sign-off's parasitics; routing, clocks
-(clock pin slew 47.3 ps, after the repair stage split two leaf nets that
-spanned up to 156 um), DRC, LVS, the gate-level simulation, the RTL
-proof, equivalence, power and static drop pass. The items were judged in runs
-with `--only` on the top's final database, not in one sign-off run; the
-open items are rows of `signoff/pending`.
+The top, `itapua_vr`, is not signed off: its sign-off run in `make
+signoff` gives SIGNOFF OPEN, 27 items passed, with one item open,
+electrical: 6 pins over the slew limit at SS (worst 351 ps against 320, on
+scan input nets that run 120 um from the south edge into the spine), a row
+of `signoff/pending` after three attempts. Setup is +7.4 ps at SS and hold
++8.0 ps at FF on sign-off's parasitics in func and shift; clocks (clock pin
+slew 47.3 ps, after the repair stage split two leaf nets that spanned up
+to 156 um), routing, DRC, LVS, the gate-level simulation, the RTL proof,
+equivalence, power and static drop pass (run top-route-7, flow ff622fe).
 
-`make signoff` now runs its steps side by side. Its first run from a clean
-checkout (commit e7041a7, with eco.tcl of 13f0b6f taken in before its repair
-stage) rebuilt the lane, its views and its sign-off (SIGNOFF PASS) and the
-top through its repair stage with the same reports as top-route-7, and was
-stopped at the top's leakage stage once the recovery margin of ff622fe had
-been found; it is being run again in the same checkout at ff622fe, which
-reruns only the stages whose inputs changed. There is no release 1.0 yet
-(see Release).
+`make signoff` now runs its steps side by side. It was run from a clean
+checkout in three segments in one clone (e7041a7, then ff622fe, then
+abb3fdb), which together ran each of its steps once on the flow of ff622fe
+(`runs/top-route-7.rst`): both levels' flows and views, the lane's
+SIGNOFF PASS, the top's SIGNOFF OPEN, and every own check passed. It has
+not been run uninterrupted, so its run time is not measured, and there is
+no release 1.0 yet (see Release).
 
 The RTL is frozen (specification section 12). One change has been made
 under the freeze since the first pass: the broadcast registers have one copy
@@ -144,20 +142,19 @@ Other targets:
 `build/` holds every checkpoint. A stage is redone when the content of its
 inputs changes. `make signoff` runs up to four steps side by side
 (`SIGNOFF_STEPS`): the lane's sign-off (4 jobs) and checks while the top is
-built, the top's views and checks while it is signed off (8 jobs). In its
-first run from a clean checkout, with other jobs on the machine, the lane's
-flow took 106 min, its views 4 min and its sign-off 26 min; the top's
-stages to global routing 32 min, detailed routing 42 min and the repair
-stage 59 min. The
-run was stopped before the top's recovery (Status), so its total is not
-measured.
+built, the top's views and checks while it is signed off (8 jobs). Step
+times of its run from a clean checkout, in three segments and with other
+jobs on the machine (`runs/top-route-7.rst`): the lane's flow 106 min, its
+views 4 min, its sign-off 23 to 26 min; the top's flow 2.4 h (to global
+routing 32 min, detailed routing 42 min, repair stage 59 min, recovery and
+final stage 12 min), its sign-off 62 min, flat timing 16 min; about
+5.5 h in all. An
+uninterrupted run has not been timed.
 
 ## Open items
 
-- The top's sign-off: top-route-7 passes every item that it was judged on
-  except electrical (6 slew pins at SS, next item). The items were judged in runs with `--only`, not
-  in one run: the full run on the same flow is the `make signoff` under
-  way (Status). Each open item is a row of `signoff/pending`.
+- The top's sign-off is OPEN on one item, electrical (next item); it is
+  the row of `signoff/pending`.
 - Slew: 6 pins at SS over 320 ps (worst `scan_cell_113/A` 351 ps), 1 at TT
   and FF (`wire15032/A` 322 ps), on the nets of three scan inputs and of one
   repair buffer, each about 120 um from the south edge into the spine through
@@ -194,8 +191,10 @@ measured.
   one delay chain: the lane's insertion scales 0.60 from SS to FF and the
   register tree's about 0.52, so the chain leaves the lanes about 25 ps
   early at SS and late at FF (specification section 10.3, design review F3).
-- `make signoff` has not yet finished in one run from a clean checkout;
-  its run time is not measured (Status and Commands).
+- `make signoff` has not run uninterrupted from a clean checkout, and its
+  step times add to about 5.5 h against the 5 h asked for; the repair
+  stage (59 min) and the top's detailed route (42 min) are the largest
+  steps after the lane's flow.
 - Four lane mutants of the draw survive, none visible under legal input: two
   lost resets of command valid bits (seen only after a one-cycle lane reset),
   a redundant tile-start condition and an unreachable saturation term. The
@@ -211,10 +210,13 @@ measured.
 
 ## Release
 
-There is no release 1.0 yet. It needs one `make signoff` from a clean
-checkout with both levels signed off, and its figures in this README. What
-it will contain: the RTL and bench, the flow, the sign-off configurations,
-the integration notes (`doc/integration.rst`), and the hand-off views that
-`make DESIGN=itapua_vr views` builds (`build/itapua_vr/views`: GDS with the
-lanes merged, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each
-mode), which are built, not committed.
+There is no release 1.0 yet. The top's sign-off is OPEN on electrical, a
+miss listed after three attempts, which a release may carry; what is
+missing is one uninterrupted `make signoff` from a clean checkout at the
+release commit, with its run time, whose figures this README then states.
+What it will contain: the RTL and bench, the flow, the sign-off
+configurations, the integration notes (`doc/integration.rst`), and the
+hand-off views that `make DESIGN=itapua_vr views` builds
+(`build/itapua_vr/views`: GDS with the lanes merged, LEF, Liberty and SPEF
+at SS, TT and FF, netlist, SDC of each mode), which are built, not
+committed.
