@@ -16,8 +16,11 @@ east of the middle channel (run top-route-7, `make gds-image`).
 
 ## Status
 
-Figures of this README come from commit ff622fe (flow) unless a row names
-another; the records are in `runs/`.
+This is release 1.0 (see Release). Its figures come from one uninterrupted
+`make signoff` from a clean checkout of commit 458ccea, run release-1
+(`runs/release-1.rst`), whose flow is that of ff622fe. That run rebuilt
+lane-route-3 and top-route-7b with the same reports, so the rows below that
+name those runs give its figures. The records are in `runs/`.
 
 The lane, `vr_lane`, is signed off after leakage recovery:
 `signoff run signoff/vr_lane.toml` gives SIGNOFF PASS, with setup
@@ -39,13 +42,11 @@ slew 47.3 ps, after the repair stage split two leaf nets that spanned up
 to 156 um), routing, DRC, LVS, the gate-level simulation, the RTL proof,
 equivalence, power and static drop pass (run top-route-7, flow ff622fe).
 
-`make signoff` now runs its steps side by side. It was run from a clean
-checkout in three segments in one clone (e7041a7, then ff622fe, then
-abb3fdb), which together ran each of its steps once on the flow of ff622fe
-(`runs/top-route-7.rst`): both levels' flows and views, the lane's
-SIGNOFF PASS, the top's SIGNOFF OPEN, and every own check passed. It has
-not been run uninterrupted, so its run time is not measured, and there is
-no release 1.0 yet (see Release).
+`make signoff` ran uninterrupted from a clean checkout of 458ccea in
+4 h 48 min, 17,276 s (run release-1): both levels' flows and views, the lane's SIGNOFF
+PASS, the top's SIGNOFF OPEN on electrical alone, and every own check
+passed. Another flow run shared the machine at a lower priority for part
+of that time.
 
 The RTL is frozen (specification section 12). One change has been made
 under the freeze since the first pass: the broadcast registers have one copy
@@ -85,6 +86,7 @@ Targets against measured results are given below. Each figure names its run
 | Static drop, combined | 2% per rail | 0.947% VDD, 0.974% VSS (top 0.827 / 0.868, lane 0.120 / 0.106) | top-route-7a with lane-route-3, 80ce44c | met |
 | Top Vt mix and leakage | SLVT at most 35%, RVT at least 30% | after recovery 96.9% RVT, 2.9% LVT, 0.2% SLVT, 12.32 uW at TT (top cells); before 95.5%, 4.1%, 0.4%, 14.04 uW | top-route-7b, ff622fe | met |
 | Flat timing across the hierarchy | met | FLAT TIMING PASS: paths between pins +10.1 ps setup at SS, +2.9 ps hold at FF; crossing paths setup +61.6 ps top to lane, +72.9 ps lane to top at SS, hold +24.4 / +25.0 ps at FF; port paths reported apart (-3.3 ps at SS against a reference moved into a lane) | top-route-7b with lane-route-3, ff622fe | met |
+| `make signoff` run time | 5 h on this machine | 4 h 48 min (17,276 s), uninterrupted from a clean checkout | release-1, 458ccea | met |
 
 ## Layout of the repository
 
@@ -143,13 +145,11 @@ Other targets:
 inputs changes. `make signoff` runs up to four steps side by side
 (`SIGNOFF_STEPS`): the lane's sign-off (4 jobs) and checks while the top is
 built, the top's views and checks while it is signed off (8 jobs). Step
-times of its run from a clean checkout, in three segments and with other
-jobs on the machine (`runs/top-route-7.rst`): the lane's flow 106 min, its
-views 4 min, its sign-off 23 to 26 min; the top's flow 2.4 h (to global
-routing 32 min, detailed routing 42 min, repair stage 59 min, recovery and
-final stage 12 min), its sign-off 62 min, flat timing 16 min; about
-5.5 h in all. An
-uninterrupted run has not been timed.
+times of run release-1 (`runs/release-1.rst`): the lane's flow 90 min
+(detailed route 58 min), its views 3 min, its sign-off 24 min; the top's
+flow 2.1 h (to global routing 30 min, detailed routing 42 min, repair stage
+42 min, recovery and final stage 10 min), its sign-off 54 min, flat timing
+15 min; 4 h 48 min in all.
 
 ## Open items
 
@@ -181,20 +181,26 @@ uninterrupted run has not been timed.
   stages depend on the lane's database by date through the lane's abstract
   stamp, not on the views' content, so a new lane database restarts the top
   from its scan stage.
-- Hold buffers: 3,153 in the top's final netlist (top-route-7), where the
-  target is hundreds: 2,510 after the clock tree, 267 more at global route
-  (top-route-4) and 227 in the repair stage. Most hold endpoints before
-  repair are scan inputs (272), SRAM inputs, whose views ask about 50 ps of
-  hold at every corner, and input ports (121). Clocking the SRAMs 40 ps
-  early cut the buffers by 5% only on a trial and was not kept.
+- Hold buffers: 3,153 in the top's final netlist (top-route-7 and
+  release-1), where the target is hundreds: 2,510 after the clock tree,
+  267 more at global route (top-route-4) and 227 in the repair stage.
+  Followed forward through their chains in release-1's netlist, 1,652 of
+  them (52%) end on a register's scan input, 124 on a data input, 172 on
+  SRAM inputs, whose views ask about 50 ps of hold at every corner, and the
+  rest on logic. The scan chains are stitched by place before the clock
+  tree, so a chain's neighbours can sit on branches up to 62 ps apart.
+  Clocking the SRAMs 40 ps early cut the buffers by 5% only on a trial and
+  was not kept.
 - The lanes cannot be levelled with the top's registers at both corners by
   one delay chain: the lane's insertion scales 0.60 from SS to FF and the
   register tree's about 0.52, so the chain leaves the lanes about 25 ps
   early at SS and late at FF (specification section 10.3, design review F3).
-- `make signoff` has not run uninterrupted from a clean checkout, and its
-  step times add to about 5.5 h against the 5 h asked for; the repair
-  stage (59 min) and the top's detailed route (42 min) are the largest
-  steps after the lane's flow.
+- Run time: `make signoff` took 4 h 48 min (17,276 s) uninterrupted
+  (release-1), within the 5 h asked for but close to it, with another flow
+  run at a lower priority on the machine for part of it. The lane's flow
+  and the top's flow follow one another (3.6 h together); the lane's
+  detailed route (58 min at 8 threads) and the top's detailed route and
+  repair stage (42 min each) are the largest steps.
 - Four lane mutants of the draw survive, none visible under legal input: two
   lost resets of command valid bits (seen only after a one-cycle lane reset),
   a redundant tile-start condition and an unreachable saturation term. The
@@ -210,13 +216,26 @@ uninterrupted run has not been timed.
 
 ## Release
 
-There is no release 1.0 yet. The top's sign-off is OPEN on electrical, a
-miss listed after three attempts, which a release may carry; what is
-missing is one uninterrupted `make signoff` from a clean checkout at the
-release commit, with its run time, whose figures this README then states.
-What it will contain: the RTL and bench, the flow, the sign-off
-configurations, the integration notes (`doc/integration.rst`), and the
-hand-off views that `make DESIGN=itapua_vr views` builds
-(`build/itapua_vr/views`: GDS with the lanes merged, LEF, Liberty and SPEF
-at SS, TT and FF, netlist, SDC of each mode), which are built, not
-committed.
+Release 1.0 is the commit that adds this section. Its design, flow and
+sign-off configurations are those of commit 458ccea (the flow of ff622fe),
+and its figures come from run release-1, one uninterrupted `make signoff`
+from a clean checkout of 458ccea (4 h 48 min, `runs/release-1.rst`).
+`runs/signoff.csv` is that run's record of both sign-off runs.
+
+The release contains the RTL and bench, the reference model and its test
+cases, the flow, the sign-off configurations, the project's own checks,
+the integration notes (`doc/integration.rst`), and the hand-off views that
+`make DESIGN=itapua_vr views` builds into `build/itapua_vr/views` (GDS with
+the lanes merged, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of
+each mode), which are built, not committed.
+
+The lane is signed off (SIGNOFF PASS). The top is not: its sign-off is
+SIGNOFF OPEN, and `signoff run --release`, under which an open item fails,
+was not run. The open row of `signoff/pending`:
+
+| Level | Item | Figure (release-1) | Cause |
+|---|---|---|---|
+| itapua_vr | electrical | 6 pins over the slew limit of 320 ps at SS (worst `scan_cell_113/A` 351 ps, `wire18039/A` 345 ps, `scan_cell_211/A` 345 ps), 1 at TT and FF (`wire15032/A` 322 and 320.5 ps) | Scan input and repair buffer nets run about 121 um up the middle channel, which has rows only at its foot, behind `BUFx2` drivers; two pins come from leakage recovery; three attempts listed in the row |
+
+Other targets that the release misses are listed under Open items: hold
+buffers in the thousands, and the outline, which is not yet in the limits.
