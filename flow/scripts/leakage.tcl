@@ -162,6 +162,32 @@ proc leakage::below_margin {corner check {paths 1}} {
     -endpoint_path_count $paths -unique_paths_to_endpoint -slack_max $margin
 }
 
+# Pins over the slew limit at a corner, with their slew. A step up in Vt
+# slows a cell's output edge as well as its delay: on run top-route-7 two
+# OR4x1 cells moved from LVT to RVT took their loads, 70 um away, to 329 and
+# 324 ps at SS, over the limit of 320, while every endpoint kept its margin.
+proc leakage::slew_violators {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $corner -digits 3
+  set text [sta::redirect_string_end]
+  set found {}
+  set lines 0
+  foreach line [split $text "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    incr lines
+    if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)$} $line -> pin slew]} {
+      error "leakage.tcl: unreadable slew check: $line"
+    }
+    dict set found $pin $slew
+  }
+  if {$lines != [dict size $found]} {
+    error "leakage.tcl: $lines slew violations reported at $corner, [dict size $found] pins read"
+  }
+  return $found
+}
+
 # The broken endpoints, and the cells off the clock network that their
 # five worst paths each run through or load, by name. A path end lives only
 # until the next find_timing_paths, so its cells are read at once. A load
@@ -193,6 +219,27 @@ proc leakage::broken {} {
             }
           }
         }
+      }
+    }
+  }
+  # Pins newly over the slew limit, or further over it, and the cells on
+  # their nets
+  foreach corner $::timing_corners {
+    dict for {name slew} [leakage::slew_violators $corner] {
+      set key "$corner $name"
+      if {[dict exists $::slew_floors $key] && $slew <= [dict get $::slew_floors $key] + $::tolerance} {
+        continue
+      }
+      dict set ends "$corner slew $name" 1
+      set object [get_pins -quiet $name]
+      if {[llength $object] == 0} {
+        set object [get_ports -quiet $name]
+      }
+      if {[llength $object] != 1} {
+        error "leakage.tcl: slew check on $name, which the timer does not find"
+      }
+      foreach other [get_pins -quiet -of_objects [get_nets -of_objects $object]] {
+        dict set cells [get_full_name [get_cells -of_objects $other]] 1
       }
     }
   }
@@ -309,7 +356,7 @@ if {$step eq "apply"} {
   leakage::extract recovered
 
   leakage::report_vt "Vt mix after leakage recovery"
-  puts "leakage.tcl: [lindex [leakage::broken] 0] endpoints below their floor"
+  puts "leakage.tcl: [lindex [leakage::broken] 0] endpoints below their floor or pins over their slew"
   foreach corner $timing_corners {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} \
       -digits 1 > $out_dir/setup_$corner.rpt
@@ -357,6 +404,15 @@ foreach corner $timing_corners {
   }
 }
 puts "leakage.tcl: [dict size $floors] endpoints start below their margin"
+
+# Pins already over the slew limit may not get worse
+set slew_floors {}
+foreach corner $timing_corners {
+  dict for {name slew} [leakage::slew_violators $corner] {
+    dict set slew_floors "$corner $name" $slew
+  }
+}
+puts "leakage.tcl: [dict size $slew_floors] pins start over the slew limit"
 
 # =============================================================================
 # Candidates
@@ -740,6 +796,7 @@ close $report
 set report [open $out_dir/selection.tcl w]
 puts $report [list set worst_before $worst_before]
 puts $report [list set floors $floors]
+puts $report [list set slew_floors $slew_floors]
 close $report
 
 puts [format "leakage.tcl: %d cells to change, %d of them with a new footprint, %d moves undone, %d batches" \
