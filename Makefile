@@ -116,7 +116,7 @@ $(BUILD_DIR)/cts/inputs: $(BUILD_DIR)/place/inputs FORCE
 	@$(call stamp,$(LIBS_FF) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF),$< flow/scripts/cts.tcl $(wildcard $(LEVEL_DIR)/cts.tcl) $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
 
 $(BUILD_DIR)/grt/inputs: $(BUILD_DIR)/cts/inputs FORCE
-	@$(call stamp,,$< flow/scripts/grt.tcl $(wildcard $(LEVEL_DIR)/grt.tcl) flow/scripts/clock_balance.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
+	@$(call stamp,,$< flow/scripts/grt.tcl flow/scripts/clock_balance.tcl $(SDC_FILE) $(OPENROAD_LIBS) $(LEVEL_SETTINGS))
 
 $(BUILD_DIR)/route/inputs: $(BUILD_DIR)/grt/inputs FORCE
 	@$(call stamp,$(filter-out $(NUM_THREADS),$(ROUTE_THREADS)),$< flow/scripts/route.tcl $(OPENROAD_LIBS) $(LEVEL_SETTINGS))

@@ -26,6 +26,7 @@ top-route-5     itapua_vr    sign-off     met         0           -2.6       0  
 lane-route-3    vr_lane      sign-off     +10.1       0           +4.2       0       0      8c90a1b
 top-route-6     itapua_vr    sign-off     met (6)     0           met (6)    0       (6)    8c90a1b
 top-route-7     itapua_vr    sign-off     +7.4 (7)    0           +8.0       0       0      ff622fe
+top-route-8     itapua_vr    sign-off     -15.4 (8)   -17.5       +4.0       0       n/a    fba405f
 ==============  ===========  ===========  ==========  ==========  =========  ======  =====  =========
 
 (1) The placed slack of the netlist with the kit's adder cells, which was
@@ -52,6 +53,10 @@ top-route-6.
 (7) top-route-7b, recovered at 25 ps (top-route-7a, at 10 ps, failed
 setup by 2.7 ps on a port path). Routing passed; electrical is open with 6
 slew pins at SS. DRC is sign-off's, on 340 of 1,700 windows.
+
+(8) Sign-off's electrical and timing groups only, on a trial with M2 and
+M3 blocked in the channels (not kept): 6 slew pins at SS, worst 340 ps;
+see top-route-8.
 
 Areas: lane-route-1 has 7,394 um2 of cells (50.5% of the core) after
 routing. lane-place-1 has 7,066 um2 of cells in a 14,753 um2 core. The top's

@@ -3,7 +3,7 @@
 # Picture of a whole GDS, every level of hierarchy shown
 # -----------------------------------------------------------------------------
 # klayout -zz -r gds_image.py -rd gds=FILE -rd image=PNG [-rd width=1600]
-#   [-rd top_metal=5]
+#   [-rd top_metal=5] [-rd window=X0,Y0,X1,Y1]
 # Each metal from M1 up to top_metal gets its own colour; cells' contents
 # are drawn to the bottom of the hierarchy, so that a partition's cells
 # show. The default stops at M5, since the supply straps of M6 to M9 cover
@@ -39,8 +39,13 @@ for layer, colour in metals[:top_metal]:
     props.dither_pattern = 0
     view.insert_layer(view.end_layers(), props)
 
-view.zoom_fit()
-box = layout.top_cell().dbbox()
+if "window" in globals():
+    x0, y0, x1, y1 = [float(value) for value in window.split(",")]
+    box = pya.DBox(x0, y0, x1, y1)
+    view.zoom_box(box)
+else:
+    view.zoom_fit()
+    box = layout.top_cell().dbbox()
 height = int(width * box.height() / box.width())
 view.save_image(image, width, height)
 print("gds_image.py: wrote %s (%d x %d)" % (image, width, height))

@@ -33,12 +33,6 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# A level may block layers ahead of the route (the top blocks M2 and M3 in
-# the channels between its lanes)
-if {[file exists $::env(LEVEL_DIR)/grt.tcl]} {
-  source $::env(LEVEL_DIR)/grt.tcl
-}
-
 pin_access
 global_route \
   -congestion_iterations 50 \
