@@ -16,11 +16,15 @@ east of the middle channel (run top-route-7, `make gds-image`).
 
 ## Status
 
-This is release 1.0 (see Release). Its figures come from one uninterrupted
+Release 1.0 is commit 266d662 (see Release). Its figures, and those of this
+README, come from one uninterrupted
 `make signoff` from a clean checkout of commit 458ccea, run release-1
 (`runs/release-1.rst`), whose flow is that of ff622fe. That run rebuilt
 lane-route-3 and top-route-7b with the same reports, so the rows below that
-name those runs give its figures. The records are in `runs/`.
+name those runs give its figures. The records are in `runs/`. Since the
+release, leakage recovery also undoes a move that takes a pin over the slew
+limit (commit fba405f), which no `make signoff` has run yet, and the
+fourth slew attempt, top-route-8, was tried and not kept.
 
 The lane, `vr_lane`, is signed off after leakage recovery:
 `signoff run signoff/vr_lane.toml` gives SIGNOFF PASS, with setup
@@ -162,8 +166,15 @@ flow 2.1 h (to global routing 30 min, detailed routing 42 min, repair stage
   it makes as wire loads (EST-0027), so its buffers leave such nets long; a
   placement estimate read ahead of the extracted parasitics stopped repair
   (EST-0104). Three attempts have missed (flow repair, repair stage, repair
-  stage with a 10% slew margin); the next is a buffer at each scan input
-  port, placed at the port, in the floorplan.
+  stage with a 10% slew margin), and a fourth (top-route-8): with M2 and M3
+  blocked in the channels, the 93 channel nets took M5, but 6 pins at SS
+  stayed over (worst `scan_cell_112/Y` 340 ps) and setup fell to -15.4 ps
+  at SS on a port path, so it was not kept. Every failing pin there is
+  driven by a `BUFx2` (the SDC's driving cell at a scan input, or a scan
+  port buffer in the spine), and the channel has rows only at its foot,
+  which repair buffers fill. Two of the six pins at SS came from leakage
+  recovery, which now keeps such cells. The next attempt is strong scan
+  port buffers at a taller channel foot, in the floorplan and scan stage.
 - Flat timing judges the paths between pins and reports port paths apart:
   in the flat netlist the SDC refers the port budgets to a lane register
   (verification document, section 4.5). Port paths read -3.3 ps at SS there
@@ -216,7 +227,7 @@ flow 2.1 h (to global routing 30 min, detailed routing 42 min, repair stage
 
 ## Release
 
-Release 1.0 is the commit that adds this section. Its design, flow and
+Release 1.0 is commit 266d662, which added this section. Its design, flow and
 sign-off configurations are those of commit 458ccea (the flow of ff622fe),
 and its figures come from run release-1, one uninterrupted `make signoff`
 from a clean checkout of 458ccea (4 h 48 min, `runs/release-1.rst`).
