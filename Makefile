@@ -372,6 +372,10 @@ CI_TOP := DESIGN=itapua_vr BUILD_DIR=build/itapua_vr_ci \
 SUMMARY       := build/signoff/summary.txt
 SIGNOFF_STEPS ?= 4
 SIGNOFF_LANE_JOBS ?= 4
+# The top's sign-off is last on the run's critical path and most of it is
+# the DRC deck's windows, which run SIGNOFF_TOP_JOBS at a time (top-route-9:
+# 340 windows, 21,500 s of window time, 46 min at 8)
+SIGNOFF_TOP_JOBS ?= 12
 SIGNOFF_FLAGS ?= --record
 STEP_MAKE     := $(MAKE) -j1 --no-print-directory
 
@@ -404,7 +408,7 @@ step-top-flow: step-lane-views
 	@$(call step,top-flow,$(STEP_MAKE) DESIGN=itapua_vr BUILD_DIR=build/itapua_vr abstract final)
 # After the lane's run, so that the two never write runs/signoff.csv at once
 step-top-signoff: step-top-flow step-lane-signoff
-	@$(call step,top-signoff,signoff run signoff/itapua_vr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	@$(call step,top-signoff,signoff run signoff/itapua_vr.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS))
 step-top-views: step-top-flow
 	@$(call step,top-views,$(STEP_MAKE) DESIGN=itapua_vr BUILD_DIR=build/itapua_vr views gds-image)
 step-xprop:

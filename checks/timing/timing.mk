@@ -29,17 +29,27 @@ define flat_session
 	@FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_LANE_DIR=$(FLAT_LANE_DIR) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
 	  FLAT_OUT_DIR=$(FLAT_DIR)/$(2)/$(1) FLAT_SDC=flow/constraints/itapua_vr.sdc \
 	  FLAT_LIBS="$(LIBS_$(1)) $(SRAM_LIBS)" \
-	  $(STA) -no_init -no_splash -threads $(NUM_THREADS) -exit $(TIMING_SCRIPTS)/flat_timing.tcl \
+	  $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit $(TIMING_SCRIPTS)/flat_timing.tcl \
 	  > $(FLAT_DIR)/$(2)/$(1)/sta.log 2>&1 || { tail -n 5 $(FLAT_DIR)/$(2)/$(1)/sta.log; exit 2; }
 
 endef
 
+# The sessions (one per corner and mode) run side by side, FLAT_JOBS at a
+# time; the timer's results do not depend on its thread count.
+FLAT_JOBS    ?= 4
+FLAT_THREADS ?= 4
+FLAT_RUNS     = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-run-$(mode)-$(corner)))
+
 .PHONY: flat-timing
 flat-timing:
 	@rm -rf $(FLAT_DIR)
-	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,$(corner),$(mode))))
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(FLAT_RUNS)
 	@$(TCLSH) $(TIMING_SCRIPTS)/flat_summary.tcl $(FLAT_DIR)/summary.txt \
 	  $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode)/$(corner)/result.txt))
+
+# flat-run-MODE-CORNER: one session
+flat-run-%:
+	$(call flat_session,$(lastword $(subst -, ,$*)),$(firstword $(subst -, ,$*)))
 
 # =============================================================================
 # Flat timing on estimated parasitics
