@@ -159,3 +159,24 @@ clock-report-broken:
 .PHONY: clock-report-placed
 clock-report-placed:
 	$(call clock_session,SS,$(PLACE_DB),$(CLOCK_DIR)/broken/$(DESIGN)_SS.txt)
+
+# =============================================================================
+# Hold buffers by path
+# =============================================================================
+
+# hold-chains DESIGN=itapua_vr: each chain of the top's hold buffers with the
+# worst hold path through it at FF on the sign-off parasitics, classed by
+# start and end, with the clock skew that the path sees
+HOLD_DB   ?= build/itapua_vr/final/itapua_vr.odb
+HOLD_SPEF ?= build/signoff/itapua_vr/parasitics/FF.spef
+HOLD_DIR  := $(TIMING_DIR)/hold
+
+.PHONY: hold-chains
+hold-chains:
+	@mkdir -p $(HOLD_DIR)
+	@HOLD_DB=$(HOLD_DB) HOLD_CORNER=FF HOLD_OUT=$(HOLD_DIR)/chains.txt HOLD_SDC=flow/constraints/itapua_vr.sdc \
+	  HOLD_LIBS="$(LIBS_FF) $(SRAM_LIBS) $(LANE_LIB_FF)" HOLD_SPEF=$(HOLD_SPEF) \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(TIMING_SCRIPTS)/hold_chains.tcl \
+	  > $(HOLD_DIR)/chains.log 2>&1 || { tail -n 5 $(HOLD_DIR)/chains.log; exit 2; }
+	@tail -n 2 $(HOLD_DIR)/chains.log
+	@sed -n '1,/^Total/p' $(HOLD_DIR)/chains.txt
