@@ -134,30 +134,34 @@ Parent                 M8 and M9 free between the supply straps only where the
 9 Timing, Vt mix and leakage
 ============================
 
-Sign-off timing on the sign-off parasitics, worst slack in ps (lane:
-lane-route-3; top: top-route-7b, with the lanes as their Liberty views;
-the top is not signed off, see section 11):
+Sign-off timing on the sign-off parasitics, worst slack in ps, from run
+release-2 (one ``make signoff`` from a clean checkout, in which both levels
+give SIGNOFF PASS; the top is timed with the lanes as their Liberty
+views):
 
 =====  ======  ==============  ==============  ==============  ==============
 Level  Mode    Setup SS        Setup FF        Hold SS         Hold FF
 =====  ======  ==============  ==============  ==============  ==============
 Lane   func    +10.1           +231.5          +30.5           +4.2
-Top    func    +7.4            +217.7          +35.3           +8.0
-Top    shift   +610.4          +1031.3         +35.3           +8.0
+Lane   shift   +1311.1         +1455.5         +30.5           +4.2
+Top    func    +4.3            +196.0          +40.4           +1.8
+Top    shift   +668.4          +1062.7         +40.4           +1.8
 =====  ======  ==============  ==============  ==============  ==============
 
 Clock latency from the ``clk`` pin to the top's registers, sign-off's
-mean arrival on top-route-7b: 454.4 ps at SS, 343.3 ps at TT, 279.6 ps at
-FF. The project's clock report on the same parasitics gives a top register
-skew of 62.2 ps at SS and 50.6 ps at FF, and the lanes' registers 0.2 to
-13.8 ps after the top's mean at SS.
+mean arrival on release-2: 452.0 ps at SS, 341.3 ps at TT, 278.1 ps at
+FF. The port registers lie within 46.3 ps of that mean at SS (sign-off's
+limit 47.05 ps), 42.4 ps at TT and 39.9 ps at FF. The project's clock
+report on the same parasitics gives a top register skew of 96.7 ps at SS,
+the lanes' registers -1.2 to +39.7 ps after the top's mean at SS, and the
+east SRAM pair's clock pins 74 to 87 ps after it.
 
 Flat timing of the top with its eight lanes as netlists (``make
-flat-timing``, top-route-7b with lane-route-3) gives +61.6 ps of setup at SS
-on the paths into the lanes and +72.9 ps out of them, and +24.4 and +25.0 ps
-of hold at FF. The worst paths of each group are in the run records
-(``runs/``); the full reports are in
-``build/signoff/<level>/timing/<mode>/<corner>/``.
+flat-timing`` on release-2's outputs) gives +4.4 ps of setup at SS and
++1.8 ps of hold at FF between pins, +13.2 ps of setup at SS on the paths
+into the lanes and +83.4 ps out of them, and +16.5 and +12.8 ps of hold at
+FF. The worst paths of each group are in the run records (``runs/``); the
+full reports are in ``build/signoff/<level>/timing/<mode>/<corner>/``.
 
 Vt mix and TT leakage of each level before and after leakage recovery
 (``flow/scripts/leakage.tcl``, figures from its reports, which count cells
@@ -170,14 +174,17 @@ Level         Recovery    RVT                  LVT                  SLVT        
 ============  ==========  ===================  ===================  ===================  ============
 Lane          before      43,246 (82.6%)       8,602 (16.4%)        503 (1.0%)           18.49 uW
 Lane          after       48,242 (92.2%)       3,862 (7.4%)         247 (0.5%)           12.97 uW
-Top cells     before      57,553 (95.5%)       2,484 (4.1%)         243 (0.4%)           14.04 uW
-Top cells     after       58,407 (96.9%)       1,723 (2.9%)         150 (0.2%)           12.32 uW
+Top cells     before      56,888 (95.3%)       2,499 (4.2%)         314 (0.5%)           14.63 uW
+Top cells     after       57,812 (96.8%)       1,768 (3.0%)         154 (0.3%)           12.64 uW
 ============  ==========  ===================  ===================  ===================  ============
 
-The lane figures are from run lane-route-3, the top's (its own cells, lanes
-and SRAMs left out) from run top-route-7b. With its eight lanes the block
-holds 479,088 standard cells, 92.7% RVT and 0.4% SLVT, with 116.1 uW of
-standard-cell leakage at TT after recovery (162.0 uW before).
+The lane figures are from run lane-route-3, which release-2 reproduced;
+the top's (its own cells, lanes and SRAMs left out) from run release-2,
+before recovery from the recovery stage's report and after it from the
+project's Vt check on the final database (which holds the patch stage's
+32 hold buffers too). With its eight lanes the block holds 478,542
+standard cells, 92.7% RVT and 0.4% SLVT, with 116.4 uW of standard-cell
+leakage at TT after recovery (162.5 uW before).
 
 On the lane, recovery moved 5,151 cells one
 Vt up and left setup at +10.1 ps at SS (from +19.7) and hold at +4.2 ps at

@@ -86,7 +86,11 @@ CLOCK_ROOT_BUFFER  := BUFx24_ASAP7_75t_L
 CLOCK_LANE_BUFFER  := BUFx16f_ASAP7_75t_L
 CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 CLOCK_GATE_FANOUT  := 200
-export CLOCK_ROOT_BUFFER CLOCK_LANE_BUFFER CLOCK_DELAY_BUFFER CLOCK_GATE_FANOUT
+# SRAM clock buffers moved to taps chosen by arrival after the delay chain
+# (flow/itapua_vr/cts.tcl, trial top-cts-2): off until a routed run with it
+# is signed off
+SRAM_TAPS          := 0
+export CLOCK_ROOT_BUFFER CLOCK_LANE_BUFFER CLOCK_DELAY_BUFFER CLOCK_GATE_FANOUT SRAM_TAPS
 
 # =============================================================================
 # Lane abstract rules

@@ -29,6 +29,7 @@ top-route-7     itapua_vr    sign-off     +7.4 (7)    0           +8.0       0  
 release-1       both         sign-off     +7.4 (8)    0           +8.0       0       0      458ccea
 top-route-8     itapua_vr    sign-off     -15.4 (9)   -17.5       +4.0       0       n/a    fba405f
 top-route-9     itapua_vr    sign-off     +4.3 (10)   0           +1.8       0       0      5826dcb
+release-2       both         sign-off     +4.3 (11)   0           +1.8       0       0      3ab2c86
 ==============  ===========  ===========  ==========  ==========  =========  ======  =====  =========
 
 (1) The placed slack of the netlist with the kit's adder cells, which was
@@ -67,6 +68,11 @@ see top-route-8.
 (10) Foot rows and channel drivers, scan chains reordered by clock
 arrival, and the patch and trim stages after leakage recovery; rebuilt
 from the floorplan on lane-route-3. Sign-off: SIGNOFF PASS, 29 items passed (frozen, antenna, rebuilt, faults and record not applicable); see top-route-9.
+
+(11) ``make signoff`` from a clean checkout, uninterrupted, in 4 h 30 min:
+SIGNOFF PASS on both levels (lane 26 items, top 29, lock included) with
+the figures of lane-route-3 and top-route-9, and every own check passed;
+see release-2.
 
 Areas: lane-route-1 has 7,394 um2 of cells (50.5% of the core) after
 routing. lane-place-1 has 7,066 um2 of cells in a 14,753 um2 core. The top's

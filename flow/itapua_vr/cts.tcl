@@ -502,6 +502,24 @@ proc cts_after {} {
     $count $::env(CLOCK_DELAY_BUFFER) $chain_side $late_offset $early_offset]
 
   # ---------------------------------------------------------------------------
+  # SRAM taps
+  # ---------------------------------------------------------------------------
+
+  # Each SRAM clock buffer hangs where the nearest leaf buffer's input
+  # comes from, which for the output buffer's pair is a repeater net of the
+  # register tree (top-route-9: its SRAM pins 73 to 77 ps after the top's
+  # registers' mean at FF, and register-to-SRAM paths then carry 1,139 hold
+  # buffers). Once the delay chain is in, each SRAM buffer moves to the
+  # ungated clock net within reach that brings its SRAM pin closest to the
+  # registers' mean at both corners. The step runs where SRAM_TAPS is 1
+  # (trial top-cts-2); it is off until a routed run has signed it off.
+  if {$::env(SRAM_TAPS)} {
+    sram_taps
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
+  # ---------------------------------------------------------------------------
   # Scan chains
   # ---------------------------------------------------------------------------
 
@@ -565,4 +583,124 @@ proc lane_offsets {{report 0}} {
   }
   list [expr {[tcl::mathop::+ {*}$late_offsets] / [llength $late_offsets]}] \
        [expr {[tcl::mathop::+ {*}$early_offsets] / [llength $early_offsets]}]
+}
+
+# Mean clock arrival of the top's registers at SS (late) and FF (early)
+proc register_means {} {
+  set late_sum 0.0
+  set early_sum 0.0
+  set count 0
+  foreach pin [top_register_clock_pins] {
+    set late_sum  [expr {$late_sum  + [get_property $pin arrival_max_rise]}]
+    set early_sum [expr {$early_sum + [get_property $pin arrival_min_rise]}]
+    incr count
+  }
+  list [expr {$late_sum / $count}] [expr {$early_sum / $count}]
+}
+
+proc sta_pin {iterm} {
+  sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Each SRAM clock buffer onto the ungated clock net, within 80 um, whose
+# arrival brings its SRAM pin closest to the registers' mean at both
+# corners; a net's wire to the buffer is counted at 0.5 ps/um
+proc sram_taps {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set reach 80.0
+  set wire_delay 0.5
+  set tolerance 10.0
+  lassign [register_means] late_mean early_mean
+
+  set taps {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] || [string match clkbuf_sram_* [$inst getName]] ||
+        [string match clkbuf_lane* [$inst getName]] || ![ungated $inst]} {
+      continue
+    }
+    set y [$inst findITerm Y]
+    set net [$y getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [centre [$inst getBBox]] x y_pos
+    set pin [sta_pin $y]
+    lappend taps [list $net [expr {$x / double($dbu)}] [expr {$y_pos / double($dbu)}] \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_sram_* [$inst getName]]} {
+      continue
+    }
+    set a [$inst findITerm A]
+    set sink ""
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        set sink $iterm
+      }
+    }
+    set a_late  [get_property [sta_pin $a] arrival_max_rise]
+    set a_early [get_property [sta_pin $a] arrival_min_rise]
+    set late_off  [expr {[get_property [sta_pin $sink] arrival_max_rise] - $late_mean}]
+    set early_off [expr {[get_property [sta_pin $sink] arrival_min_rise] - $early_mean}]
+    set cost [expr {max(abs($late_off), abs($early_off))}]
+    puts [format "SRAM tap: %s/%s %+.1f ps SS, %+.1f ps FF against the registers' mean" \
+      [[$sink getInst] getName] [[$sink getMTerm] getName] $late_off $early_off]
+    if {$cost <= $tolerance} {
+      continue
+    }
+    lassign [centre [$inst getBBox]] bx by
+    set bx [expr {$bx / double($dbu)}]
+    set by [expr {$by / double($dbu)}]
+    set old_net [$a getNet]
+    set best ""
+    set best_cost [expr {$cost - $tolerance / 2.0}]
+    foreach tap $taps {
+      lassign $tap net tx ty tap_late tap_early
+      set distance [expr {abs($tx - $bx) + abs($ty - $by)}]
+      if {$net eq $old_net || $distance > $reach} {
+        continue
+      }
+      set shift_late  [expr {$tap_late  + $wire_delay * $distance - $a_late}]
+      set shift_early [expr {$tap_early + $wire_delay * $distance - $a_early}]
+      set tap_cost [expr {max(abs($late_off + $shift_late), abs($early_off + $shift_early))}]
+      if {$tap_cost < $best_cost} {
+        set best $net
+        set best_cost $tap_cost
+      }
+    }
+    if {$best eq ""} {
+      puts "SRAM tap:   no better net within $reach um"
+      continue
+    }
+    $a disconnect
+    $a connect $best
+    incr moved
+    puts [format "SRAM tap:   %s from %s to %s, expected within %.1f ps" [$inst getName] \
+      [$old_net getName] [$best getName] $best_cost]
+  }
+  # The timer's parasitics are estimated again over the new connections
+  # before the moved buffers' long wires get their repeaters
+  estimate_parasitics -placement
+  repair_clock_nets
+  estimate_parasitics -placement
+  lassign [register_means] late_mean early_mean
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_sram_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        puts [format "SRAM tap: %s/%s now %+.1f ps SS, %+.1f ps FF" [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] \
+          [expr {[get_property [sta_pin $iterm] arrival_max_rise] - $late_mean}] \
+          [expr {[get_property [sta_pin $iterm] arrival_min_rise] - $early_mean}]]
+      }
+    }
+  }
+  puts "SRAM tap: $moved SRAM clock buffers moved"
 }

@@ -8,56 +8,53 @@ of each path, front to back, sixteen pixels a beat. It is built on ASAP7 at
 1.0625 GHz (941 ps at SS) as a top level, `itapua_vr`, with eight hardened
 lane partitions, `vr_lane`, and eight SRAM macros.
 
-![Routed top](runs/top-route-9.png)
+![Routed top](runs/release-2.png)
 
 The routed top's GDS down to its cells, M1 to M5: eight lanes in two rows,
 the spine with its SRAMs between them, the keep-out north of the spine
-east of the middle channel (run top-route-9, `make gds-image`).
+east of the middle channel (run release-2, `make gds-image`).
 
 ## Status
 
-Release 1.0 is commit 266d662 (see Release); its figures come from run
-release-1, one uninterrupted `make signoff` from a clean checkout of
-458ccea. Since then the top's flow has changed, and its figures below come
-from run top-route-9 (`runs/top-route-9.rst`), built in a kept build folder
-on the flow of the commit that records it, with the lane of lane-route-3:
-twenty rows at the foot of the middle channel and strong drivers at both
-ends of every net that climbs it (`flow/itapua_vr/crossing.tcl`), the scan
-chains reordered by clock arrival after the tree
-(`flow/itapua_vr/restitch.tcl`), and two last stages after leakage
-recovery, a patch stage (`flow/scripts/patch.tcl`: late port registers'
-leaves fed earlier, hold repaired, the block routed again) and a trim stage
-(`flow/scripts/trim.tcl`: a hold miss mended by one clock buffer's Vt, no
-wire moved). No `make signoff` from a clean checkout has run this flow yet.
+Release 1.1 is described under Release. Its figures come from
+run release-2 (`runs/release-2.rst`): one uninterrupted `make signoff`
+from a clean checkout of 3ab2c86, which took 4 h 30 min (16,174 s) on this
+machine. Both levels give SIGNOFF PASS in it, with the lock item judged,
+and every own check passes on its outputs. Its flow is that of top-route-9
+(`runs/top-route-9.rst`), and the run reproduced top-route-9's and
+lane-route-3's sign-off figures in every value.
 
 The lane, `vr_lane`, is signed off after leakage recovery:
-`signoff run signoff/vr_lane.toml` gives SIGNOFF PASS, with setup
-+10.1 ps at SS, hold +4.2 ps at FF and 56.0% utilization (run lane-route-3,
-flow of commits aa25c18 and 8c90a1b, RTL unchanged since 24a0f2f). A
-`make signoff` from a clean checkout rebuilt it with the same figures
-(setup 10.149 ps, hold 4.171 ps in `runs/signoff.csv`) and SIGNOFF PASS.
+`signoff run signoff/vr_lane.toml` gives SIGNOFF PASS, 26 items passed,
+with setup +10.1 ps at SS, hold +4.2 ps at FF and 56.0% utilization.
 Leakage recovery took its TT leakage from 18.49 to 12.97 uW and RVT from
 82.6% to 92.2% of its cells; the cells on its boundary paths keep their
 cells, so its views changed only in the last digits.
 
-The top, `itapua_vr`: `signoff run signoff/itapua_vr.toml` on
-top-route-9 gives SIGNOFF PASS, 29 items passed (frozen, antenna,
-rebuilt, faults and record not applicable), recorded in
-`runs/signoff.csv`. The electrical item that stayed open through release
-1.0 passes: no pin over the slew, capacitance or fanout
-limits at SS, TT or FF, and its row is gone from `signoff/pending`. Setup
-is +4.3 ps at SS and hold +1.8 ps at FF on sign-off's parasitics in func
-and shift; clocks pass (clock pin slew 54.0 ps at TT, port register skew
-within 47.05 ps after the patch stage). Flat timing across the hierarchy
-passes (+4.4 ps setup at SS, +1.8 ps hold at FF between pins). The hold
-buffers fell from 3,153 to 2,429, those ending on a scan input from 1,652
-to 395, but stay in the thousands.
+The top, `itapua_vr`, is signed off: `signoff run signoff/itapua_vr.toml`
+gives SIGNOFF PASS, 29 items passed (frozen, antenna, rebuilt, faults and
+record not applicable). Setup is +4.3 ps at SS and hold +1.8 ps at FF on
+sign-off's parasitics in func and shift; clock pin slew 53.5 ps at TT,
+port register skew 46.3 ps (limit 47.05 ps); no pin over the slew,
+capacitance or fanout limits; DRC, routing and LVS clean; static drop
+0.945% on the worse rail. Flat timing across the hierarchy passes (+4.4 ps
+setup at SS, +1.8 ps hold at FF between pins). The flow reaches it with
+twenty foot rows and strong drivers on the middle channel
+(`flow/itapua_vr/crossing.tcl`), scan chains reordered by clock arrival
+after the tree (`flow/itapua_vr/restitch.tcl`), and two stages after
+leakage recovery: a patch stage (`flow/scripts/patch.tcl`: late port
+registers' leaves fed earlier, hold repaired, the block routed again) and
+a trim stage (`flow/scripts/trim.tcl`: a hold miss mended by one clock
+buffer's Vt, no wire moved).
 
-Before top-route-9, `make signoff` ran uninterrupted from a clean
-checkout of 458ccea in 4 h 48 min, 17,276 s (run release-1): both levels'
-flows and views, the lane's SIGNOFF PASS, the top's SIGNOFF OPEN on
-electrical alone, and every own check passed. Another flow run shared the machine at a lower priority for part
-of that time.
+One target of the project's own is missed: the top's hold buffers are
+2,429 where hundreds are asked for (`signoff/pending`, own row). The
+hold-buffer report shows why: every chain sees its capture clock at least
+45 ps after its launch clock, and 1,139 of the buffers delay paths into
+the SRAMs, whose clock pins the tree hangs behind repeaters. Trial
+top-cts-2 moves the SRAMs' clock buffers to taps chosen by arrival: the
+tree stage's hold buffers fell from 2,207 to 1,235 and global routing met
+setup and hold, but the trial has not been routed and signed off.
 
 The RTL is frozen (specification section 12). One change has been made
 under the freeze since the first pass: the broadcast registers have one copy
@@ -70,34 +67,34 @@ Targets against measured results are given below. Each figure names its run
 |---|---|---|---|---|
 | Crossing rate | 8.0 a cycle | 8.00 | bench workload, 3d22b67 | met |
 | Output rate | 16.0 pixels a cycle | 16.00 | bench workload, 3d22b67 | met |
-| Bench runs | all pass | 14 of 14 items (lane and top) | lane-route-3, 8c90a1b; top-route-7a, 80ce44c | met |
-| Lane mutants | 85% of the draw | 27 of 30, 19 of 20 | lane-route-3, 8c90a1b | met |
-| Top mutants | 85% of the draw | 2 of 2 items pass, equivalent mutants left out (top-route-6 draw: 29 of 30 and 19 of 20; survivors: a lane reset stuck at 0, a hold stuck at 1; see Open items) | top-route-7a sign-off, 80ce44c | met |
-| Coverage | 90% lines and branches | lane 100% and 100%; top 100% and 99.3% | lane-route-2; CI 031682d | met |
+| Bench runs | all pass | 14 of 14 items on each level | release-2, 3ab2c86 | met |
+| Lane mutants | 85% of the draw | 27 of 30 (90%), 19 of 20 (95%) | release-2, 3ab2c86 | met |
+| Top mutants | 85% of the draw | 29 of 30 (96.7%), 19 of 20 (95%), equivalent mutants left out; survivors: a lane reset stuck at 0, a hold stuck at 1 (see Open items) | release-2, 3ab2c86 | met |
+| Coverage | 90% lines and branches | lane 100% and 100%; top 100% and 99.3% | release-2, 3ab2c86 | met |
 | Lane cells | 26,000 (estimate, corrected) | 50,135 synthesized | lane-synth-1, 294ca29 | estimate corrected |
-| Top cells | 1.5 x 53,000 = 79,500 | 53,757 synthesized (sign-off count) | `signoff --only lock,size` on top-route-4's netlist, 8e39670 | met |
-| Lane setup at SS, hold at FF | met | +10.1 ps, +4.2 ps after leakage recovery (routed, extracted) | lane-route-3, 8c90a1b | met |
-| Lane utilization | 56% | 56.0% routed | lane-route-3, 8c90a1b | met |
-| Lane static drop | 0.3% | 0.120% (0.84 mV) | lane-route-3, 8c90a1b | met |
-| Lane DRC, LVS, routing | clean | 0 violations, LVS by trace pass | lane-route-3, 8c90a1b | met |
-| Lane clock | slew 60 ps at TT | latency 268 ps, skew 33 ps, slew 27.3 ps | lane-route-3, 8c90a1b | met |
+| Top cells | 1.5 x 53,000 = 79,500 | 53,757 synthesized (sign-off count), 59,734 placed | release-2, 3ab2c86 | met |
+| Lane setup at SS, hold at FF | met | +10.1 ps, +4.2 ps after leakage recovery (routed, extracted); SIGNOFF PASS, 26 items | release-2, 3ab2c86 (as lane-route-3) | met |
+| Lane utilization | 56% | 56.0% routed (sign-off's count) | release-2, 3ab2c86 | met |
+| Lane static drop | 0.3% | 0.120% (0.84 mV) | release-2, 3ab2c86 | met |
+| Lane DRC, LVS, routing | clean | 0 violations, LVS by trace pass | release-2, 3ab2c86 | met |
+| Lane clock | slew 60 ps at TT | latency 268 ps, skew 33 ps, slew 27.3 ps | release-2, 3ab2c86 | met |
 | Lane insertion delay | a lane target | routed SS 237, TT 176, FF 142 ps | lane-route-3 (clock report on its sign-off parasitics), 8c90a1b | recorded |
-| Lane Vt mix and leakage | SLVT at most 35%, RVT at least 30% | after recovery 92.2% RVT, 7.4% LVT, 0.5% SLVT, 12.97 uW at TT; before 82.6%, 16.4%, 1.0%, 18.49 uW | lane-route-3, 8c90a1b | met |
-| Outline | 3:2 | top die 498.528 x 332.640 um (1.499, 165,830.4 um2), core 494.208 x 328.320 um (162,258.4 um2); lane die 115.776 x 118.800 um (13,754.2 um2), core 113.616 x 116.640 um (13,252.2 um2) | top-route-7, ff622fe; lane-route-3, 8c90a1b | met |
+| Lane Vt mix and leakage | SLVT at most 35%, RVT at least 30% | after recovery 92.2% RVT, 7.4% LVT, 0.5% SLVT, 12.97 uW at TT; before 82.6%, 16.4%, 1.0%, 18.49 uW | lane-route-3, 8c90a1b; VT PASS in release-2, 3ab2c86 | met |
+| Outline | 3:2 | top die 498.528 x 332.640 um (1.499, 165,830.4 um2), core 494.208 x 328.320 um (162,258.4 um2); lane die 115.776 x 118.800 um (13,754.2 um2), core 113.616 x 116.640 um (13,252.2 um2) | release-2, 3ab2c86 | met |
 | Channels | at most 12 um | 10.368 um | top-route-4, 8e39670 | met |
 | Keep-out | 20 x 20 um, north half, no cells, no routing below M5 | 20.088 x 20.250 um, blockages on M1 to M4 | top-route-4 floorplan check, 8e39670 | met at floorplan |
 | Spine track demand | (derived) | worst cut 41% over the SRAMs, 29% elsewhere | top-route-4 placement (trial), c62e9dd | recorded |
 | Top global route | no overflow | 0 overflow, 44 s; setup +10.1 ps, hold +11.7 ps after repair | top-route-4, 8f727ce | met |
-| Top hold buffers | few at the boundary | 2,429 in the final netlist (2,207 after the tree, 66 at global route, 125 in the repair stage, 32 in the patch stage); 395 end on a scan input (1,652 in top-route-7) | top-route-9, 5826dcb | open (thousands) |
-| Top routed timing | met at SS and FF | every setup and hold item met in func and shift: setup +4.3 ps at SS, hold +1.8 ps at FF | top-route-9, 5826dcb | met |
-| Top clock | lanes level with the top's registers, slew 60 ps at TT | clocks item passes: clock pin slew 54.0 ps at TT, port register skew 46.3 ps (limit 47.05), latency 452.0 ps at SS; top register skew 96.7 ps at SS, lanes -1.2 to +39.7 ps after the top's mean at SS; the east SRAM pair clocked 74 to 87 ps after it (clock report) | top-route-9, 5826dcb | met |
-| Top DRC, LVS, routing | clean | DRC pass, 0 violations (340 of 1,700 windows judged, as sign-off draws them); routing pass (every rule, 0 opens and shorts); LVS pass, 7 of 7 | top-route-9, 5826dcb | met |
-| Top slew and capacitance | within the Liberty limits | electrical item passes, 13 of 13: no pin over the slew, capacitance or fanout limits at SS, TT or FF (top-route-7b: 6 slew pins at SS, worst 351 ps) | top-route-9, 5826dcb | met |
-| Top static drop | 1.7% | ir item passes; 0.809% VDD, 0.945% VSS | top-route-9, 5826dcb | met |
-| Static drop, combined | 2% per rail | 0.929% VDD, 1.051% VSS (top 0.809 / 0.945, lane 0.120 / 0.106) | top-route-9 with lane-route-3, 5826dcb | met |
-| Top Vt mix and leakage | SLVT at most 35%, RVT at least 30% | final 96.8% RVT, 3.0% LVT, 0.3% SLVT, 12.64 uW at TT (top cells); before recovery 95.3%, 4.2%, 0.5%, 14.63 uW | top-route-9, 5826dcb | met |
-| Flat timing across the hierarchy | met | FLAT TIMING PASS: paths between pins +4.4 ps setup at SS, +1.8 ps hold at FF; crossing paths setup +13.2 ps top to lane, +83.4 ps lane to top at SS, hold +16.5 / +12.8 ps at FF; port paths reported apart (-12.8 ps at SS against a reference moved into a lane) | top-route-9 with lane-route-3, 5826dcb | met |
-| `make signoff` run time | 5 h on this machine | 4 h 48 min (17,276 s), uninterrupted from a clean checkout | release-1, 458ccea | met |
+| Top hold buffers | hundreds (few at the boundary) | 2,429 in the final netlist (2,207 after the tree, 66 at global route, 125 in the repair stage, 32 in the patch stage): 1,139 on paths into the SRAMs, 650 on input-port paths, 397 on scan inputs, 218 on other data inputs, 25 on lane outputs (hold-buffer report); trial top-cts-2: 1,235 after the tree, not routed | release-2, 3ab2c86; top-cts-2, trial | open, own pending row |
+| Top routed timing | met at SS and FF | every setup and hold item met in func and shift: setup +4.3 ps at SS, hold +1.8 ps at FF; SIGNOFF PASS, 29 items | release-2, 3ab2c86 | met |
+| Top clock | lanes level with the top's registers, slew 60 ps at TT | clocks item passes: clock pin slew 53.5 ps at TT, port register skew 46.3 ps (limit 47.05), latency 452.0 ps at SS; top register skew 96.7 ps at SS, lanes -1.2 to +39.7 ps after the top's mean at SS; the east SRAM pair clocked 74 to 87 ps after it (clock report) | release-2, 3ab2c86 | met |
+| Top DRC, LVS, routing | clean | DRC pass, 0 violations (340 of 1,700 windows judged, as sign-off draws them); routing pass (every rule, 0 opens and shorts); LVS pass, 7 of 7 | release-2, 3ab2c86 | met |
+| Top slew and capacitance | within the Liberty limits | electrical item passes, 13 of 13: no pin over the slew, capacitance or fanout limits at SS, TT or FF (top-route-7b: 6 slew pins at SS, worst 351 ps) | release-2, 3ab2c86 | met |
+| Top static drop | 1.7% | ir item passes; 0.809% VDD, 0.945% VSS | release-2, 3ab2c86 | met |
+| Static drop, combined | 2% per rail | 0.929% VDD, 1.051% VSS (top 0.809 / 0.945, lane 0.120 / 0.106) | release-2, 3ab2c86 | met |
+| Top Vt mix and leakage | SLVT at most 35%, RVT at least 30% | final 96.8% RVT, 3.0% LVT, 0.3% SLVT, 12.64 uW at TT (top cells); before recovery 95.3%, 4.2%, 0.5%, 14.63 uW | release-2, 3ab2c86 | met |
+| Flat timing across the hierarchy | met | FLAT TIMING PASS: paths between pins +4.4 ps setup at SS, +1.8 ps hold at FF; crossing paths setup +13.2 ps top to lane, +83.4 ps lane to top at SS, hold +16.5 / +12.8 ps at FF; port paths reported apart (-12.8 ps at SS against a reference moved into a lane) | release-2, 3ab2c86 | met |
+| `make signoff` run time | 5 h on this machine | 4 h 30 min (16,174 s), uninterrupted from a clean checkout, both levels SIGNOFF PASS | release-2, 3ab2c86 | met |
 
 ## Layout of the repository
 
@@ -149,77 +146,67 @@ Other targets:
 | `make signoff` | Both levels to GDS, both sign-off runs and every own check, with a summary in `build/signoff/summary.txt` |
 | `make check-xprop`, `check-scan-lane`, `check-scan-top` | Four-state simulation, gate-level scan shift |
 | `make DESIGN=... check-vt`, `check-floorplan`, `clock-report` | Vt mix and leakage, floorplan and scan targets, clock tree report |
-| `make check-drop`, `flat-timing` | Combined drop of both levels, flat timing from the sign-off outputs |
+| `make check-drop`, `flat-timing` | Combined drop of both levels, flat timing from the sign-off outputs (its four sessions, SS and FF in func and shift, side by side) |
+| `make DESIGN=itapua_vr hold-chains` | Report of the top's hold buffers: each chain with the worst hold path through it at FF on the sign-off parasitics, classed by start and end with the clock skew that the path sees (`build/checks_timing/hold/chains.txt`) |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases` |
 
 `build/` holds every checkpoint. A stage is redone when the content of its
 inputs changes. `make signoff` runs up to four steps side by side
 (`SIGNOFF_STEPS`): the lane's sign-off (4 jobs) and checks while the top is
-built, the top's views and checks while it is signed off (8 jobs). Step
-times of run release-1 (`runs/release-1.rst`): the lane's flow 90 min
-(detailed route 58 min), its views 3 min, its sign-off 24 min; the top's
-flow 2.1 h (to global routing 30 min, detailed routing 42 min, repair stage
-42 min, recovery and final stage 10 min), its sign-off 54 min, flat timing
-15 min; 4 h 48 min in all.
+built, the top's views and checks while it is signed off (12 jobs, since
+its DRC windows are the last step on the run's path). Step
+times of run release-2 (`runs/release-2.rst`): the lane's flow 80 min
+(detailed route 51 min), its views 2 min, its sign-off 21 min; the top's
+flow 2.4 h (to global routing 24 min, detailed routing 35 min, repair stage
+38 min, patch stage 39 min, recovery, trim and final stages 7 min), its
+sign-off 38 min, flat timing 4 min; 4 h 30 min in all.
 
 ## Open items
 
-- No `make signoff` from a clean checkout has run the flow of top-route-9
-  yet, so its run time (release-1: 4 h 48 min) is not measured for it; the
-  patch stage adds a full route of the block (37 min on top-route-9). The
-  GDS writer's rule for short wire tails changed with top-route-9
-  (`flow/scripts/gds.py`); the lane's GDS has not been written with it,
-  and its sign-off (lane-route-3) read the GDS of the old rule.
-- Slew at the top: met on top-route-9 (fifth attempt, foot rows and
-  channel drivers). The four earlier attempts and the diagnosis are in
-  `runs/top-route-8.rst` and `runs/top-route-9.rst`.
-- The patch stage's and the repair stage's full routes move clock
-  arrivals: the repair stage's route left an SRAM input 21.8 ps short of
-  hold at FF and the patch stage's another 1.9 ps short, which the trim
-  stage mended by one clock buffer's Vt. Hold at FF ends at +1.8 ps.
+- Hold buffers (own pending row): 2,429 in the top's final netlist
+  (release-2), where the target is hundreds. The hold-buffer report
+  (`make DESIGN=itapua_vr hold-chains`) classes them by the worst path
+  through each chain at FF: 1,139 on register-to-SRAM paths (the SRAM
+  clock pins 63 to 155 ps after the launching registers' clocks; the
+  SRAMs ask for 50 ps of hold), 650 on the input ports' paths into the
+  input stage, whose leaves arrive after the register that the port
+  budgets refer to, 397 on scan inputs and 218 on other data inputs (45 to
+  133 ps of adverse skew), 25 on lane outputs. Attempts: the scan chains
+  reordered by clock arrival (top-route-9, 3,153 to 2,429, kept); `HB*xp67`
+  delay cells for hold repair (1,454 cells on top-route-7's tree, setup
+  -193.6 ps, not kept); the SRAMs clocked 40 ps early by hand (5% fewer,
+  not kept); the SRAM clock buffers moved to taps chosen by arrival
+  (top-cts-2: 2,207 to 1,235 after the tree, setup and hold met at global
+  route; not yet routed, `SRAM_TAPS` off); the register tree's late leaves
+  moved the same way (one leaf qualified, not kept).
 - The east SRAM pair's clock pins arrive 74 to 87 ps after the top
   registers' mean at SS, and the top's register skew is 96.7 ps at SS
   (62.2 ps on top-route-7): their clock buffers and several leaves hang on
   one repeater net of the tree that spans 156 um (`runs/top-route-9.rst`).
-  Sign-off's clock items pass; the hold buffers on the SRAM inputs come
-  partly from this.
+  Sign-off's clock items pass; top-cts-2 moves the SRAMs' buffers.
+- The patch stage's and the repair stage's full routes move clock
+  arrivals: the repair stage's route left an SRAM input 21.8 ps short of
+  hold at FF and the patch stage's another 1.9 ps short, which the trim
+  stage mended by one clock buffer's Vt. Hold at FF ends at +1.8 ps, and
+  the port register skew at 46.3 ps against 47.05 ps: both margins are
+  thin.
 - Flat timing judges the paths between pins and reports port paths apart:
   in the flat netlist the SDC refers the port budgets to a lane register
-  (verification document, section 4.5). Port paths read -3.3 ps at SS there
-  against +7.4 ps in sign-off. Leakage recovery left the lane's setup at
-  +10.1 ps, which flat timing reads the same.
+  (verification document, section 4.5). Port paths read -12.8 ps at SS
+  there; sign-off, which times them on the top, meets every setup item
+  (worst +4.3 ps).
 - The leakage stage keeps 25 ps of setup on the top because its
   three-corner session refers the port budgets to another register than
   sign-off's one-corner sessions (13.2 ps later at SS on top-route-7); the
   reference itself is not yet made the same.
-- top-route-7 kept the top's stages up to routing from top-route-5, built
-  against the lane views of lane-route-2, which differ from lane-route-3's
-  by at most 0.006 ps in four values a corner (`make -o`). The clean
-  `make signoff` rebuilt them on lane-route-3's views, with the same clock
-  tree, global route, detailed route and repair stage reports. The top's
-  stages depend on the lane's database by date through the lane's abstract
-  stamp, not on the views' content, so a new lane database restarts the top
-  from its scan stage.
-- Hold buffers: 2,429 in the top's final netlist (top-route-9), where the
-  target is hundreds: 2,207 after the clock tree, 66 at global route, 125
-  in the repair stage and 32 in the patch stage. Reordering the scan chains
-  by clock arrival after the tree took those that end on a scan input from
-  1,652 (top-route-7) to 395; 265 end on SRAM inputs, whose views ask for
-  50 ps of hold at every corner, 139 on data inputs and the rest on logic.
-  Freeing the `HB*xp67` delay cells for hold repair gave 1,454 cells in
-  place of 2,616 on top-route-7's tree but setup of -193.6 ps, and was not
-  taken further. Clocking the SRAMs 40 ps early cut the buffers by 5% on an
-  earlier trial and was not kept.
+- The top's stages depend on the lane's database by date through the
+  lane's abstract stamp, not on the views' content, so a new lane database
+  restarts the top from its scan stage even where its views come out the
+  same (release-2's lane views are byte for byte lane-route-3's).
 - The lanes cannot be levelled with the top's registers at both corners by
   one delay chain: the lane's insertion scales 0.60 from SS to FF and the
   register tree's about 0.52, so the chain leaves the lanes about 25 ps
   early at SS and late at FF (specification section 10.3, design review F3).
-- Run time: `make signoff` took 4 h 48 min (17,276 s) uninterrupted
-  (release-1, flow before top-route-9), within the 5 h asked for but close to it, with another flow
-  run at a lower priority on the machine for part of it. The lane's flow
-  and the top's flow follow one another (3.6 h together); the lane's
-  detailed route (58 min at 8 threads) and the top's detailed route and
-  repair stage (42 min each) are the largest steps.
 - Four lane mutants of the draw survive, none visible under legal input: two
   lost resets of command valid bits (seen only after a one-cycle lane reset),
   a redundant tile-start condition and an unreachable saturation term. The
@@ -230,12 +217,39 @@ flow 2.1 h (to global routing 30 min, detailed routing 42 min, repair stage
   reset shorter than the minimum, and a hold of the left-clip register
   (`u_segment.hold` stuck at 1 for `x5_left_clip`), seen only from an
   all-zero start.
-- The outline is not yet in the limits: it joins them once a `make signoff`
-  from a clean checkout on it is signed off (specification section 12);
-  both levels now sign off on it (lane-route-3, top-route-9), but in
-  separate runs.
+- The outline (specification section 12) is signed off on both levels in
+  one `make signoff` (release-2) and can join the limits.
+- Run time: `make signoff` took 4 h 30 min (release-2), within the 5 h
+  asked for. The lane's flow and the top's flow follow one another
+  (3.7 h together); the lane's detailed route (51 min at 8 threads) and the
+  top's detailed route, repair stage and patch stage (35 to 39 min each at
+  12 threads) are the largest steps.
 
 ## Release
+
+### Release 1.1
+
+Release 1.1 is the commit that added this subsection. Its
+design and sign-off configurations are those of commit 3ab2c86, and so is
+its flow, with one step added that is off (`SRAM_TAPS = 0` in
+`flow/itapua_vr.mk`, trial top-cts-2) and changes no result. Its figures
+come from run release-2, one uninterrupted `make signoff` from a clean
+checkout of 3ab2c86 (4 h 30 min, `runs/release-2.rst`), in which both
+levels give SIGNOFF PASS and every own check passes. `runs/signoff.csv` is
+that run's record of both sign-off runs (the same figures as top-route-9's
+and lane-route-3's).
+
+The release contains what release 1.0 contained (below), with the top
+signed off, the hold-buffer report (`make DESIGN=itapua_vr hold-chains`),
+and the integration notes brought up to release-2.
+`signoff run --release` was not run. The open row of `signoff/pending` is
+the project's own:
+
+| Level | Item | Figure (release-2) | Cause |
+|---|---|---|---|
+| itapua_vr | hold buffers (own target: hundreds) | 2,429 in the final netlist | Clock skew against the hold paths: 1,139 buffers on register-to-SRAM paths (SRAM clock pins behind repeaters of the register tree), 650 on input-port paths, 615 on scan and data inputs; five attempts listed in the open items, the fourth (top-cts-2) not yet routed |
+
+### Release 1.0
 
 Release 1.0 is commit 266d662, which added this section. Its design, flow and
 sign-off configurations are those of commit 458ccea (the flow of ff622fe),
