@@ -16,7 +16,7 @@ east of the middle channel (run release-2, `make gds-image`).
 
 ## Status
 
-Release 1.1 is described under Release. Its figures come from
+Release 1.1 is commit d942b30 (see Release). Its figures come from
 run release-2 (`runs/release-2.rst`): one uninterrupted `make signoff`
 from a clean checkout of 3ab2c86, which took 4 h 30 min (16,174 s) on this
 machine. Both levels give SIGNOFF PASS in it, with the lock item judged,
@@ -229,7 +229,7 @@ sign-off 38 min, flat timing 4 min; 4 h 30 min in all.
 
 ### Release 1.1
 
-Release 1.1 is the commit that added this subsection. Its
+Release 1.1 is commit d942b30, which added this subsection. Its
 design and sign-off configurations are those of commit 3ab2c86, and so is
 its flow, with one step added that is off (`SRAM_TAPS = 0` in
 `flow/itapua_vr.mk`, trial top-cts-2) and changes no result. Its figures
