@@ -49,8 +49,8 @@ buffer's Vt, no wire moved).
 
 One target of the project's own is missed: the top's hold buffers are
 2,429 where hundreds are asked for (`signoff/pending`, own row). The
-hold-buffer report shows why: every chain sees its capture clock at least
-45 ps after its launch clock, and 1,139 of the buffers delay paths into
+hold-buffer report shows why: every chain launched by a register sees its
+capture clock at least 45 ps after its launch clock, and 1,139 of the buffers delay paths into
 the SRAMs, whose clock pins the tree hangs behind repeaters. Trial
 top-cts-2 moves the SRAMs' clock buffers to taps chosen by arrival: the
 tree stage's hold buffers fell from 2,207 to 1,235 and global routing met
