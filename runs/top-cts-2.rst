@@ -106,11 +106,21 @@ setup TNS from -66 to -212 ps. On the flow's own parasitics the leaves
 stand within 20 ps of the mean; the spread that the input stage's paths
 pay for appears on the routed wires. The step was not kept.
 
+Detailed route
+==============
+
+After release-2 had ended, the trial's detailed route ran (12 threads,
+2,150 s, 19.6 GB): 0 violations in the router's last pass. The repair
+stage's session then extracted it as sign-off extracts and reported, before
+its own repair, setup +9.19 ps and hold +1.23 ps over SS and FF, against
++3.20 ps and +1.93 ps at the same point of release-2 (top-route-9's flow),
+with 1,283 hold buffers in the netlist against 2,273.
+
 Not run
 =======
 
-The trial stopped at global route: detailed routing, the repair, patch and
-trim stages, sign-off and the hold-buffer report on the routed top are
-not run, so the final hold-buffer count of this flow is not known. The
+The repair, leakage, patch and trim stages, sign-off and the hold-buffer
+report on the trial's routed top are not run, so the final hold-buffer
+count of this flow and its sign-off are not known. The
 input-port class (650 buffers on 114 ``u_input`` registers, which hang on
 slow leaves of the register tree) is not addressed.

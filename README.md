@@ -53,8 +53,9 @@ hold-buffer report shows why: every chain launched by a register sees its
 capture clock at least 45 ps after its launch clock, and 1,139 of the buffers delay paths into
 the SRAMs, whose clock pins the tree hangs behind repeaters. Trial
 top-cts-2 moves the SRAMs' clock buffers to taps chosen by arrival: the
-tree stage's hold buffers fell from 2,207 to 1,235 and global routing met
-setup and hold, but the trial has not been routed and signed off.
+tree stage's hold buffers fell from 2,207 to 1,235, global routing met
+setup and hold and detailed routing came out clean, but the trial's
+repair, patch and trim stages and its sign-off have not run.
 
 The RTL is frozen (specification section 12). One change has been made
 under the freeze since the first pass: the broadcast registers have one copy
@@ -177,7 +178,9 @@ sign-off 38 min, flat timing 4 min; 4 h 30 min in all.
   -193.6 ps, not kept); the SRAMs clocked 40 ps early by hand (5% fewer,
   not kept); the SRAM clock buffers moved to taps chosen by arrival
   (top-cts-2: 2,207 to 1,235 after the tree, setup and hold met at global
-  route; not yet routed, `SRAM_TAPS` off); the register tree's late leaves
+  route, detailed route clean with +9.19 ps setup and +1.23 ps hold
+  before the repair stage; its later stages and sign-off not yet run,
+  `SRAM_TAPS` off); the register tree's late leaves
   moved the same way (one leaf qualified, not kept).
 - The east SRAM pair's clock pins arrive 74 to 87 ps after the top
   registers' mean at SS, and the top's register skew is 96.7 ps at SS
