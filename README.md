@@ -250,7 +250,7 @@ the project's own:
 
 | Level | Item | Figure (release-2) | Cause |
 |---|---|---|---|
-| itapua_vr | hold buffers (own target: hundreds) | 2,429 in the final netlist | Clock skew against the hold paths: 1,139 buffers on register-to-SRAM paths (SRAM clock pins behind repeaters of the register tree), 650 on input-port paths, 615 on scan and data inputs; five attempts listed in the open items, the fourth (top-cts-2) not yet routed |
+| itapua_vr | hold buffers (own target: hundreds) | 2,429 in the final netlist | Clock skew against the hold paths: 1,139 buffers on register-to-SRAM paths (SRAM clock pins behind repeaters of the register tree), 650 on input-port paths, 615 on scan and data inputs; five attempts listed in the open items; the fourth (top-cts-2) is routed, its later stages and sign-off not yet run |
 
 ### Release 1.0
 
