@@ -10,7 +10,7 @@ beside the clone, so that sign-off's lock item was judged. The flow is
 that of top-route-9 (commit 5826dcb) with two changes to the run's own
 schedule, which change no result: flat timing runs its four sessions side
 by side, and the top's sign-off runs 12 jobs in place of 8. Timing
-sessions on top-route-9's outputs and a trial of the top's clock tree and
+reports on top-route-9's outputs and a trial of the top's clock tree and
 global route stages (top-cts-2, in another folder) ran beside it at a
 lower priority (``nice`` 15 to 19, 2 to 8 threads) from 0.2 h to 1.7 h
 into the run, during the lane's flow and the top's first stages; nothing
