@@ -148,8 +148,13 @@ $(RTL_FILES): $(BUILD_DIR)/synth/rtl_inputs
 $(BUILD_DIR)/synth/inputs: $(RTL_FILES)
 
 # Synthesis needs only the lane's ports, but the scan stage reads the lane
-# LEF into the database, so a new abstract reruns the top from there.
-$(BUILD_DIR)/scan/$(DESIGN).odb: $(LANE_ABSTRACT)/inputs $(LANE_LIB_FF)
+# LEF into the database, so new views rerun the top from there. The stage
+# follows the views' content, not their dates: a new lane database whose
+# views come out the same reruns nothing at the top.
+$(LANE_ABSTRACT)/content: $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF) $(LANE_LIB_TT) FORCE
+	@flow/scripts/stamp.sh $@ "" $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF) $(LANE_LIB_TT)
+
+$(BUILD_DIR)/scan/$(DESIGN).odb: $(LANE_ABSTRACT)/content
 
 # pins.tcl sources the macro and keep-out scripts, and every stage reads
 # rc.tcl. The floorplan's own stamp lists none of them.

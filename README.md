@@ -152,7 +152,8 @@ Other targets:
 | `python3 model/gen_cases.py` | Regenerates `tests/cases` |
 
 `build/` holds every checkpoint. A stage is redone when the content of its
-inputs changes. `make signoff` runs up to four steps side by side
+inputs changes; the top follows the content of the lane's views, so a new
+lane database whose views come out the same reruns nothing at the top. `make signoff` runs up to four steps side by side
 (`SIGNOFF_STEPS`): the lane's sign-off (4 jobs) and checks while the top is
 built, the top's views and checks while it is signed off (12 jobs, since
 its DRC windows are the last step on the run's path). Step
@@ -202,10 +203,6 @@ sign-off 38 min, flat timing 4 min; 4 h 30 min in all.
   three-corner session refers the port budgets to another register than
   sign-off's one-corner sessions (13.2 ps later at SS on top-route-7); the
   reference itself is not yet made the same.
-- The top's stages depend on the lane's database by date through the
-  lane's abstract stamp, not on the views' content, so a new lane database
-  restarts the top from its scan stage even where its views come out the
-  same (release-2's lane views are byte for byte lane-route-3's).
 - The lanes cannot be levelled with the top's registers at both corners by
   one delay chain: the lane's insertion scales 0.60 from SS to FF and the
   register tree's about 0.52, so the chain leaves the lanes about 25 ps
