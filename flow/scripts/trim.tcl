@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # trim.tcl
-# Hold misses left after the patch stage's route, mended by Vt alone
+# Hold and setup misses left after the patch stage's route, mended by Vt alone
 # -----------------------------------------------------------------------------
 
 # Runs after the patch stage, where a level has one. Any route of the
@@ -11,7 +11,8 @@
 # clock pin moving to the next faster Vt (RVT to LVT to SLVT, same drive and
 # footprint). Only a buffer whose loads are all clock pins of macros is
 # changed, so that no register launches earlier. The database is timed again
-# on the same parasitics.
+# on the same parasitics. Setup misses at the slow corner are then mended the
+# same way on their paths' logic cells (below).
 
 # Two sessions (TRIM_STEP): select extracts, chooses the changes, times
 # them and lists them; apply makes them on the database as read and writes
@@ -134,6 +135,110 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
 }
 puts "trim.tcl: [llength $swapped] clock buffers moved to a faster Vt"
+
+# -----------------------------------------------------------------------------
+# Setup
+# -----------------------------------------------------------------------------
+
+# An endpoint that misses setup at the slow corner by less than
+# setup_limit gets the logic cells of its worst path, the slowest stage
+# first, moved to the next faster Vt (same drive and footprint), until it
+# meets the target. A move stands only if every hold path through the cell
+# still meets the target at the fast corner and the endpoint gained from it;
+# else the cell goes back. Registers, latches and clock gates keep their
+# cells, so that no clock arrival and no launch moves.
+set setup_limit 20.0
+set clock_buffers [llength $swapped]
+
+proc trim::next_vt {master faster} {
+  foreach {from to} $faster {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc trim::setup_slack {endpoint} {
+  set paths [find_timing_paths -path_delay max -scenes ss -to $endpoint -group_path_count 1]
+  if {![llength $paths]} {
+    error "trim.tcl: no setup path to $endpoint"
+  }
+  get_property [lindex $paths 0] slack
+}
+
+proc trim::hold_through {pin} {
+  set paths [find_timing_paths -path_delay min -scenes ff -through $pin -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  get_property [lindex $paths 0] slack
+}
+
+set setup_cells 0
+set paths [find_timing_paths -path_delay max -scenes ss -slack_max 0 \
+  -group_path_count 50 -endpoint_path_count 1]
+foreach path $paths {
+  set endpoint_pin [get_property $path endpoint]
+  set endpoint [get_full_name $endpoint_pin]
+  set slack [get_property $path slack]
+  if {$slack < -$setup_limit} {
+    puts [format "trim.tcl: %s misses setup by %.1f ps, beyond the %.0f ps that Vt steps are asked for" \
+      $endpoint [expr {-$slack}] $setup_limit]
+    continue
+  }
+  # Stage delays of the path's logic cells: input pin to output pin
+  set stages {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    # Instance pins are named instance/pin; ports have no slash
+    set pin_name [get_full_name $pin]
+    set cell_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    if {$previous ne ""} {
+      lassign $previous previous_cell previous_arrival
+      if {$cell_name ne "" && $cell_name eq $previous_cell && [get_property $pin direction] eq "output"} {
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend stages [list [[$iterm getInst] getName] $pin [expr {$arrival - $previous_arrival}]]
+      }
+    }
+    set previous [list $cell_name $arrival]
+  }
+  foreach stage [lsort -real -decreasing -index 2 $stages] {
+    if {$slack >= $target} {
+      break
+    }
+    lassign $stage name out_pin delay
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} {
+      continue
+    }
+    set next [trim::next_vt $master $faster]
+    if {$next eq "" || $next eq $master} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    set now [trim::setup_slack $endpoint]
+    set hold [trim::hold_through $out_pin]
+    if {$now <= $slack || $hold < $target} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      puts [format "trim.tcl: %s: %s to %s not kept (setup %.1f ps, hold through it %.1f ps)" \
+        $endpoint $name $next $now $hold]
+      continue
+    }
+    lappend swapped [list $name $master $next]
+    incr setup_cells
+    puts [format "trim.tcl: %s from %.1f to %.1f ps setup: %s from %s to %s (hold through it %.1f ps)" \
+      $endpoint $slack $now $name $master $next $hold]
+    set slack $now
+  }
+  if {$slack < 0} {
+    puts [format "trim.tcl: %s still misses setup by %.1f ps" $endpoint [expr {-$slack}]]
+  }
+}
+puts "trim.tcl: $setup_cells logic cells moved to a faster Vt for setup"
 trim::report "After the trim"
 
 set file [open $out_dir/changes.txt w]
