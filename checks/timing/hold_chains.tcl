@@ -10,9 +10,12 @@
 # arrival, as the timer reports it). Chains are classed by start and end
 # (input port, register, SRAM; register data or scan input, SRAM input)
 # and each buffer is counted once, with the first chain that reaches it.
+# A branched chain's buffers that its worst path misses are followed as
+# branches of their own.
 #
-# A missing input, a database without hold buffers or a chain without a
-# timed path stops the report with exit status 2.
+# A missing input, a database without hold buffers, a chain without a
+# timed path or a buffer left in no class stops the report with exit
+# status 2.
 
 set db_file  $::env(HOLD_DB)
 set corner   $::env(HOLD_CORNER)
@@ -119,9 +122,15 @@ proc end_class {name} {
 # Paths
 # =============================================================================
 
+# Each chain is followed from its head. A branched chain can hold buffers
+# that the head's worst path does not pass; each of those is then followed
+# as a branch of its own, so that every buffer is counted once.
 set rows {}
 set counted {}
-foreach head $heads {
+set branches 0
+set pending $heads
+while {[llength $pending]} {
+ foreach head $pending {
   set ends [find_timing_paths -path_delay min -through [get_pins $head/A] -group_path_count 1]
   if {![llength $ends]} {
     fail "no timed hold path through $head"
@@ -162,6 +171,20 @@ foreach head $heads {
   }
   lappend rows [list $head $start_class [end_class $end_pin] $start $end_pin $new \
     [expr {[$path_end slack] * 1e12}] [expr {[$path_end clk_skew] * 1e12}]]
+ }
+ set pending {}
+ foreach name [lsort [dict keys $buffers]] {
+   if {![dict exists $counted $name]} {
+     if {[info exists last_branch] && $last_branch eq $name} {
+       fail "the worst hold path through $name does not pass it"
+     }
+     set last_branch $name
+     lappend pending $name
+     incr branches
+     # One at a time: its path may pass others still uncounted
+     break
+   }
+ }
 }
 
 # =============================================================================
@@ -170,7 +193,7 @@ foreach head $heads {
 
 set out [open $out_file w]
 puts $out "Hold buffers of [$block getName] at $corner by the path that they delay"
-puts $out "([dict size $buffers] buffers, [llength $heads] chains; skew is launch minus capture clock arrival)"
+puts $out "([dict size $buffers] buffers, [llength $heads] chains and $branches branches off their worst paths; skew is launch minus capture clock arrival)"
 puts $out ""
 
 set classes {}
@@ -213,7 +236,7 @@ foreach row [lsort -index 6 -real $rows] {
   puts $out [format "  %-12s %-60s %-60s %3d %8.1f %8.1f" $head $start $end $new $slack $skew]
 }
 close $out
-puts "hold_chains.tcl: [dict size $buffers] hold buffers in [llength $heads] chains, $total counted"
+puts "hold_chains.tcl: [dict size $buffers] hold buffers in [llength $heads] chains and $branches branches, $total counted"
 if {$total != [dict size $buffers]} {
-  puts "hold_chains.tcl: [expr {[dict size $buffers] - $total}] hold buffers lie on no chain's worst path"
+  fail "[expr {[dict size $buffers] - $total}] hold buffers counted in no class"
 }
