@@ -552,14 +552,14 @@ The demand of the placed top on this outline is given in the following
 table (flow/scripts/track_demand.tcl on the placed database, cuts every
 10 um).
 
-===========================  ==========  ================  =========
-Cut                          Nets        Horizontal tracks Use
-===========================  ==========  ================  =========
-Worst over the SRAMs         1,148       2,776             41%
-Worst elsewhere              1,210       4,196             29%
-At the keep-out              839         3,467             24%
-First pass, worst            1,003       819               123%
-===========================  ==========  ================  =========
+===========================  ==========  =================  =========
+Cut                          Nets        Horizontal tracks  Use
+===========================  ==========  =================  =========
+Worst over the SRAMs         1,148       2,776              41%
+Worst elsewhere              1,210       4,196              29%
+At the keep-out              839         3,467              24%
+First pass, worst            1,003       819                123%
+===========================  ==========  =================  =========
 
 From west to east the spine holds the input stage and loader, the four
 256x64 edge SRAMs and the two 256x32 path SRAMs in back-to-back pairs with
@@ -654,7 +654,11 @@ Register tree       The tree builder's tree for the top's flip-flops and clock
                     while it is built. Clock gates over 200 registers are first
                     copied, each copy at the centre of its part of the registers.
 SRAM clock pins     One buffer each, of the nearest leaf buffer's size and fed
-                    from that buffer's input
+                    from that buffer's input. After the delay chain, a buffer
+                    whose pin is more than 10 ps off the top registers' mean at
+                    SS or FF moves to the ungated clock net within 80 um that
+                    brings the pin nearest that mean at both corners
+                    (``SRAM_TAPS``, from run top-route-10)
 Delay chain         ``BUFx4`` cells ahead of the earlier of the two trees, as many
                     as bring the lanes' registers (clk pin plus the lane's
                     insertion delay) nearest the top's registers at SS and FF

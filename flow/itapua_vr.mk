@@ -87,9 +87,9 @@ CLOCK_LANE_BUFFER  := BUFx16f_ASAP7_75t_L
 CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 CLOCK_GATE_FANOUT  := 200
 # SRAM clock buffers moved to taps chosen by arrival after the delay chain
-# (flow/itapua_vr/cts.tcl, trial top-cts-2): off until a routed run with it
-# is signed off
-SRAM_TAPS          := 0
+# (flow/itapua_vr/cts.tcl; run top-route-10 signed it off: 1,399 hold
+# buffers against release-2's 2,429). 0 gives the tree of release-2.
+SRAM_TAPS          := 1
 export CLOCK_ROOT_BUFFER CLOCK_LANE_BUFFER CLOCK_DELAY_BUFFER CLOCK_GATE_FANOUT SRAM_TAPS
 
 # =============================================================================

@@ -30,6 +30,7 @@ release-1       both         sign-off     +7.4 (8)    0           +8.0       0  
 top-route-8     itapua_vr    sign-off     -15.4 (9)   -17.5       +4.0       0       n/a    fba405f
 top-route-9     itapua_vr    sign-off     +4.3 (10)   0           +1.8       0       0      5826dcb
 release-2       both         sign-off     +4.3 (11)   0           +1.8       0       0      3ab2c86
+top-route-10    itapua_vr    sign-off     +4.4 (12)   0           +7.2       0       0      5aa14ad
 ==============  ===========  ===========  ==========  ==========  =========  ======  =====  =========
 
 (1) The placed slack of the netlist with the kit's adder cells, which was
@@ -73,6 +74,13 @@ from the floorplan on lane-route-3. Sign-off: SIGNOFF PASS, 29 items passed (fro
 SIGNOFF PASS on both levels (lane 26 items, top 29, lock included) with
 the figures of lane-route-3 and top-route-9, and every own check passed;
 see release-2.
+
+(12) Trial top-cts-2 (SRAM clock buffers on taps chosen by arrival)
+carried on from its detailed route to sign-off, rebuilt from release-2's
+placement with the flow of 5aa14ad and ``SRAM_TAPS = 1``, the flow's
+setting from the commit that added its record: SIGNOFF PASS, 29 items
+(lock not compared in its folder), 1,399 hold buffers against release-2's
+2,429; see top-route-10.
 
 Areas: lane-route-1 has 7,394 um2 of cells (50.5% of the core) after
 routing. lane-place-1 has 7,066 um2 of cells in a 14,753 um2 core. The top's

@@ -36,14 +36,14 @@ In the same trial the reset bound read -434 ps, because the input delay of
 ``rst_n`` counted the tree's latency into a bound set with
 ``-ignore_clock_latency``. In func, ``rst_n`` now has no input delay.
 
-==========================  ==============  ==============
-Stage                       Setup at SS     Hold at FF
-==========================  ==============  ==============
-Placement (ideal clock)     -132.3 ps       not timed
-Clock tree, before repair   -161.7 ps       -76.8 ps
-Clock tree, after repair    -100.1 ps       +9.0 ps
-Global route, before repair -804.3 ps       -296.6 ps
-==========================  ==============  ==============
+===========================  ==============  ==============
+Stage                        Setup at SS     Hold at FF
+===========================  ==============  ==============
+Placement (ideal clock)      -132.3 ps       not timed
+Clock tree, before repair    -161.7 ps       -76.8 ps
+Clock tree, after repair     -100.1 ps       +9.0 ps
+Global route, before repair  -804.3 ps       -296.6 ps
+===========================  ==============  ==============
 
 Repair after the tree inserted 4,686 hold buffers. The worst setup path
 after it, from ``u_active_edges.pending`` to ``u_edge_setup.edge_0``, runs

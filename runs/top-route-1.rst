@@ -21,16 +21,16 @@ passes it through a SPEF file.
 Flow
 ====
 
-==========================  ==============  ==============  ==========
-Stage                       Setup at SS     Hold at FF      Run time
-==========================  ==============  ==============  ==========
-Placement (ideal clock)     -192.2 ps (1)   not timed       10 min
-Clock tree, before repair   -218.5 ps       -83.0 ps        4 min
-Clock tree, after repair    -55.8 ps        +5.7 ps
-Global route, before repair -577.5 ps       -166.4 ps       24 min
-Global route, after repair  -240.1 ps       -109.2 ps       83 min in all
-Detailed route              0 violations                    45 min, 17.3 GB
-==========================  ==============  ==============  ==========
+===========================  ==============  ==============  ==========
+Stage                        Setup at SS     Hold at FF      Run time
+===========================  ==============  ==============  ==========
+Placement (ideal clock)      -192.2 ps (1)   not timed       10 min
+Clock tree, before repair    -218.5 ps       -83.0 ps        4 min
+Clock tree, after repair     -55.8 ps        +5.7 ps
+Global route, before repair  -577.5 ps       -166.4 ps       24 min
+Global route, after repair   -240.1 ps       -109.2 ps       83 min in all
+Detailed route               0 violations                    45 min, 17.3 GB
+===========================  ==============  ==============  ==========
 
 (1) On ``rst_n`` into the reset synchronizer with an ideal clock; the next
 worst paths are register to register.

@@ -19,16 +19,16 @@ the power-on reset ends.
 Flow
 ====
 
-==========================  ==============  ==============  ==========
-Stage                       Setup at SS     Hold at FF      Run time
-==========================  ==============  ==============  ==========
-Clock tree, before repair   -134.4 ps       -63.7 ps        3 min
-Clock tree, after repair    -6.9 ps         +9.2 ps         (4,594 hold buffers)
-Global route, before repair -827.8 ps       -422.4 ps       45 min, 46 iterations, 0 overflow
-Setup repair at global route -16.1 ps
-Global route, after repair  -228.5 ps       -96.9 ps        147 min in all (60 hold buffers, RSZ-0064)
-Detailed route              0 violations                    72 min, 18.1 GB
-==========================  ==============  ==============  ==========
+============================  ==============  ==============  ==========
+Stage                         Setup at SS     Hold at FF      Run time
+============================  ==============  ==============  ==========
+Clock tree, before repair     -134.4 ps       -63.7 ps        3 min
+Clock tree, after repair      -6.9 ps         +9.2 ps         (4,594 hold buffers)
+Global route, before repair   -827.8 ps       -422.4 ps       45 min, 46 iterations, 0 overflow
+Setup repair at global route   -16.1 ps
+Global route, after repair    -228.5 ps       -96.9 ps        147 min in all (60 hold buffers, RSZ-0064)
+Detailed route                0 violations                    72 min, 18.1 GB
+============================  ==============  ==============  ==========
 
 Routed wire 764,868 um (M2 93k, M3 143k, M4 182k, M5 56k, M6 194k, M7 98k),
 778,112 vias; 7,421 hold buffers in the final netlist. The global route

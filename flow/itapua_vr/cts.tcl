@@ -512,7 +512,7 @@ proc cts_after {} {
   # buffers). Once the delay chain is in, each SRAM buffer moves to the
   # ungated clock net within reach that brings its SRAM pin closest to the
   # registers' mean at both corners. The step runs where SRAM_TAPS is 1
-  # (trial top-cts-2); it is off until a routed run has signed it off.
+  # (trial top-cts-2, signed off as run top-route-10).
   if {$::env(SRAM_TAPS)} {
     sram_taps
     detailed_placement

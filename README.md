@@ -47,15 +47,25 @@ registers' leaves fed earlier, hold repaired, the block routed again) and
 a trim stage (`flow/scripts/trim.tcl`: a hold miss mended by one clock
 buffer's Vt, no wire moved).
 
-One target of the project's own is missed: the top's hold buffers are
-2,429 where hundreds are asked for (`signoff/pending`, own row). The
-hold-buffer report shows why: every chain launched by a register sees its
-capture clock at least 45 ps after its launch clock, and 1,139 of the buffers delay paths into
-the SRAMs, whose clock pins the tree hangs behind repeaters. Trial
-top-cts-2 moves the SRAMs' clock buffers to taps chosen by arrival: the
-tree stage's hold buffers fell from 2,207 to 1,235, global routing met
-setup and hold and detailed routing came out clean, but the trial's
-repair, patch and trim stages and its sign-off have not run.
+The flow at the head of the repository differs from release 1.1 in two
+steps of the top, both signed off in run top-route-10
+(`runs/top-route-10.rst`): the SRAMs' clock buffers move to taps chosen
+by arrival (`SRAM_TAPS = 1` in `flow/itapua_vr.mk`), and the trim stage
+mends setup misses by Vt as well as hold. top-route-10 rebuilt the top
+from release-2's placement with this flow (commit 5aa14ad with
+`SRAM_TAPS = 1`) and gives SIGNOFF PASS, 29 items passed (the lock item
+not compared in its folder): setup +4.4 ps at SS, hold +7.2 ps at FF
+(release-2: +4.3 and +1.8), port register skew 41.8 ps (46.3), the top
+registers' skew 67.9 ps at SS (96.7), and 1,399 hold buffers in the final
+netlist (2,429). A clean `make signoff` of this flow has not been run;
+the figures of the table below that name release-2 come from the flow of
+release 1.1.
+
+One target of the project's own is still missed: the top's hold buffers
+are 1,399 where hundreds are asked for (`signoff/pending`, own row). The
+hold-buffer report of top-route-10 classes them: 690 on the input ports'
+paths, 388 on scan inputs, 153 on other data inputs, 151 on paths into
+the SRAMs (1,139 in release-2) and 17 on lane outputs.
 
 The RTL is frozen (specification section 12). One change has been made
 under the freeze since the first pass: the broadcast registers have one copy
@@ -86,9 +96,9 @@ Targets against measured results are given below. Each figure names its run
 | Keep-out | 20 x 20 um, north half, no cells, no routing below M5 | 20.088 x 20.250 um, blockages on M1 to M4 | top-route-4 floorplan check, 8e39670 | met at floorplan |
 | Spine track demand | (derived) | worst cut 41% over the SRAMs, 29% elsewhere | top-route-4 placement (trial), c62e9dd | recorded |
 | Top global route | no overflow | 0 overflow, 44 s; setup +10.1 ps, hold +11.7 ps after repair | top-route-4, 8f727ce | met |
-| Top hold buffers | hundreds (few at the boundary) | 2,429 in the final netlist (2,207 after the tree, 66 at global route, 125 in the repair stage, 32 in the patch stage): 1,139 on paths into the SRAMs, 650 on input-port paths, 397 on scan inputs, 218 on other data inputs, 25 on lane outputs (hold-buffer report); trial top-cts-2: 1,235 after the tree, not routed | release-2, 3ab2c86; top-cts-2, trial | open, own pending row |
-| Top routed timing | met at SS and FF | every setup and hold item met in func and shift: setup +4.3 ps at SS, hold +1.8 ps at FF; SIGNOFF PASS, 29 items | release-2, 3ab2c86 | met |
-| Top clock | lanes level with the top's registers, slew 60 ps at TT | clocks item passes: clock pin slew 53.5 ps at TT, port register skew 46.3 ps (limit 47.05), latency 452.0 ps at SS; top register skew 96.7 ps at SS, lanes -1.2 to +39.7 ps after the top's mean at SS; the east SRAM pair clocked 74 to 87 ps after it (clock report) | release-2, 3ab2c86 | met |
+| Top hold buffers | hundreds (few at the boundary) | 1,399 in the final netlist (1,235 after the tree, 48 at global route, 106 in the repair stage, 10 in the patch stage): 690 on input-port paths, 388 on scan inputs, 153 on other data inputs, 151 on paths into the SRAMs, 17 on lane outputs (hold-buffer report); release-2: 2,429 | top-route-10, 5aa14ad with `SRAM_TAPS = 1`; release-2, 3ab2c86 | open, own pending row |
+| Top routed timing | met at SS and FF | every setup and hold item met in func and shift: setup +4.3 ps at SS, hold +1.8 ps at FF; SIGNOFF PASS, 29 items. top-route-10: setup +4.4 ps at SS, hold +7.2 ps at FF, SIGNOFF PASS, 29 items | release-2, 3ab2c86; top-route-10, 5aa14ad with `SRAM_TAPS = 1` | met |
+| Top clock | lanes level with the top's registers, slew 60 ps at TT | clocks item passes: clock pin slew 53.5 ps at TT, port register skew 46.3 ps (limit 47.05), latency 452.0 ps at SS; top register skew 96.7 ps at SS, lanes -1.2 to +39.7 ps after the top's mean at SS; the east SRAM pair clocked 74 to 87 ps after it (clock report). top-route-10: clock pin slew 53.1 ps, port register skew 41.8 ps, top register skew 67.9 ps at SS, SRAM clock pins -39.5 to +8.0 ps from the registers' mean, lanes +2.0 to +46.7 ps | release-2, 3ab2c86; top-route-10, 5aa14ad with `SRAM_TAPS = 1` | met |
 | Top DRC, LVS, routing | clean | DRC pass, 0 violations (340 of 1,700 windows judged, as sign-off draws them); routing pass (every rule, 0 opens and shorts); LVS pass, 7 of 7 | release-2, 3ab2c86 | met |
 | Top slew and capacitance | within the Liberty limits | electrical item passes, 13 of 13: no pin over the slew, capacitance or fanout limits at SS, TT or FF (top-route-7b: 6 slew pins at SS, worst 351 ps) | release-2, 3ab2c86 | met |
 | Top static drop | 1.7% | ir item passes; 0.809% VDD, 0.945% VSS | release-2, 3ab2c86 | met |
@@ -165,40 +175,40 @@ sign-off 38 min, flat timing 4 min; 4 h 30 min in all.
 
 ## Open items
 
-- Hold buffers (own pending row): 2,429 in the top's final netlist
-  (release-2), where the target is hundreds. The hold-buffer report
-  (`make DESIGN=itapua_vr hold-chains`) classes them by the worst path
-  through each chain at FF: 1,139 on register-to-SRAM paths (the SRAM
-  clock pins 63 to 155 ps after the launching registers' clocks; the
-  SRAMs ask for 50 ps of hold), 650 on the input ports' paths into the
-  input stage, whose leaves arrive after the register that the port
-  budgets refer to, 397 on scan inputs and 218 on other data inputs (45 to
-  133 ps of adverse skew), 25 on lane outputs. Attempts: the scan chains
-  reordered by clock arrival (top-route-9, 3,153 to 2,429, kept); `HB*xp67`
-  delay cells for hold repair (1,454 cells on top-route-7's tree, setup
-  -193.6 ps, not kept); the SRAMs clocked 40 ps early by hand (5% fewer,
-  not kept); the SRAM clock buffers moved to taps chosen by arrival
-  (top-cts-2: 2,207 to 1,235 after the tree, setup and hold met at global
-  route, detailed route clean with +9.19 ps setup and +1.23 ps hold
-  before the repair stage; its later stages and sign-off not yet run,
-  `SRAM_TAPS` off); the register tree's late leaves
-  moved the same way (one leaf qualified, not kept).
-- The east SRAM pair's clock pins arrive 74 to 87 ps after the top
-  registers' mean at SS, and the top's register skew is 96.7 ps at SS
-  (62.2 ps on top-route-7): their clock buffers and several leaves hang on
-  one repeater net of the tree that spans 156 um (`runs/top-route-9.rst`).
-  Sign-off's clock items pass; top-cts-2 moves the SRAMs' buffers.
-- The patch stage's and the repair stage's full routes move clock
-  arrivals: the repair stage's route left an SRAM input 21.8 ps short of
-  hold at FF and the patch stage's another 1.9 ps short, which the trim
-  stage mended by one clock buffer's Vt. Hold at FF ends at +1.8 ps, and
-  the port register skew at 46.3 ps against 47.05 ps: both margins are
-  thin.
+- Hold buffers (own pending row): 1,399 in the top's final netlist
+  (top-route-10; 2,429 in release-2), where the target is hundreds. The
+  hold-buffer report (`make DESIGN=itapua_vr hold-chains`) classes them by
+  the worst path through each chain at FF: 690 on the input ports' paths
+  into the input stage, 388 on scan inputs and 153 on other data inputs
+  (30 to 110 ps of adverse skew), 151 on register-to-SRAM paths, 17 on lane
+  outputs. The input ports' paths launch at the reference register's clock
+  pin, where the timer gives no clock reconvergence credit, so about 17 ps
+  of trunk derate stays in each check beside 8 ps of uncertainty; the
+  input stage's leaves arrive about 26 ps after the reference register's
+  (`runs/top-route-10.rst`). Attempts: the scan chains reordered by clock
+  arrival (top-route-9, 3,153 to 2,429, kept); `HB*xp67` delay cells for
+  hold repair (1,454 cells on top-route-7's tree, setup -193.6 ps, not
+  kept); the SRAMs clocked 40 ps early by hand (5% fewer, not kept); the
+  SRAM clock buffers moved to taps chosen by arrival (top-cts-2, signed
+  off as top-route-10: 2,429 to 1,399, kept); the register tree's late
+  leaves moved the same way (one leaf qualified, not kept). The input
+  class is not yet addressed.
+- Top-route-10 is not yet a clean `make signoff`: it was rebuilt from
+  release-2's placement in a folder of its own, and its sign-off there
+  had no locked limits beside it (lock item not compared). Release 1.1
+  stays the released state until a clean run of this flow.
+- The full routes of the repair and patch stages move clock arrivals and
+  slack by some ps: on top-route-10 the repair stage's route left a setup
+  miss of -4.2 ps and the patch stage's -1.3 ps, which the trim stage
+  mended by one logic cell's Vt (release-2: an SRAM input 1.9 ps short of
+  hold, mended by one clock buffer's Vt). Setup at SS ends at +4.4 ps.
+- Lane 6's registers arrive 46.7 ps after the top's registers' mean at SS
+  on top-route-10 (33.0 ps in release-2); sign-off's clock items pass.
 - Flat timing judges the paths between pins and reports port paths apart:
   in the flat netlist the SDC refers the port budgets to a lane register
   (verification document, section 4.5). Port paths read -12.8 ps at SS
-  there; sign-off, which times them on the top, meets every setup item
-  (worst +4.3 ps).
+  there in release-2 and -15.0 ps in top-route-10; sign-off, which times
+  them on the top, meets every setup item (worst +4.3 and +4.4 ps).
 - The leakage stage keeps 25 ps of setup on the top because its
   three-corner session refers the port budgets to another register than
   sign-off's one-corner sessions (13.2 ps later at SS on top-route-7); the
