@@ -31,6 +31,7 @@ top-route-8     itapua_vr    sign-off     -15.4 (9)   -17.5       +4.0       0  
 top-route-9     itapua_vr    sign-off     +4.3 (10)   0           +1.8       0       0      5826dcb
 release-2       both         sign-off     +4.3 (11)   0           +1.8       0       0      3ab2c86
 top-route-10    itapua_vr    sign-off     +4.4 (12)   0           +7.2       0       0      5aa14ad
+top-cts-3       itapua_vr    global rt.   +10.6 (13)  0           +12.1      0       n/a    c7486e8
 ==============  ===========  ===========  ==========  ==========  =========  ======  =====  =========
 
 (1) The placed slack of the netlist with the kit's adder cells, which was
@@ -81,6 +82,11 @@ placement with the flow of 5aa14ad and ``SRAM_TAPS = 1``, the flow's
 setting from the commit that added its record: SIGNOFF PASS, 29 items
 (lock not compared in its folder), 1,399 hold buffers against release-2's
 2,429; see top-route-10.
+
+(13) After repair at global route. A trial of the input stage's leaf
+buffers on earlier taps, not kept: 37 fewer hold buffers through global
+route, the tree's balance under three leaves broken by 50 ps; see
+top-cts-3.
 
 Areas: lane-route-1 has 7,394 um2 of cells (50.5% of the core) after
 routing. lane-place-1 has 7,066 um2 of cells in a 14,753 um2 core. The top's

@@ -191,8 +191,12 @@ sign-off 38 min, flat timing 4 min; 4 h 30 min in all.
   kept); the SRAMs clocked 40 ps early by hand (5% fewer, not kept); the
   SRAM clock buffers moved to taps chosen by arrival (top-cts-2, signed
   off as top-route-10: 2,429 to 1,399, kept); the register tree's late
-  leaves moved the same way (one leaf qualified, not kept). The input
-  class is not yet addressed.
+  leaves moved the same way (one leaf qualified, not kept); the input
+  stage's leaf buffers moved to earlier taps (top-cts-3: one of four leaves
+  moved, 37 fewer buffers through global route, and the repeaters on its
+  new net delayed three other leaves by 50 ps; not kept). On the flow's
+  estimated wires the input stage's leaves are not late: their 26 ps
+  appear on the routed clock wires.
 - Top-route-10 is not yet a clean `make signoff`: it was rebuilt from
   release-2's placement in a folder of its own, and its sign-off there
   had no locked limits beside it (lock item not compared). Release 1.1
