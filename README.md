@@ -200,7 +200,9 @@ sign-off 38 min, flat timing 4 min; 4 h 30 min in all.
 - Top-route-10 is not yet a clean `make signoff`: it was rebuilt from
   release-2's placement in a folder of its own, and its sign-off there
   had no locked limits beside it (lock item not compared). Release 1.1
-  stays the released state until a clean run of this flow.
+  stays the released state until a clean run of this flow. A clean
+  `make signoff` of commit 4e04148 (run release-3) was started and had not
+  ended when this was written; none of its figures is used here.
 - The full routes of the repair and patch stages move clock arrivals and
   slack by some ps: on top-route-10 the repair stage's route left a setup
   miss of -4.2 ps and the patch stage's -1.3 ps, which the trim stage
