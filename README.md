@@ -201,8 +201,14 @@ sign-off 38 min, flat timing 4 min; 4 h 30 min in all.
   release-2's placement in a folder of its own, and its sign-off there
   had no locked limits beside it (lock item not compared). Release 1.1
   stays the released state until a clean run of this flow. A clean
-  `make signoff` of commit 4e04148 (run release-3) was started and had not
-  ended when this was written; none of its figures is used here.
+  `make signoff` of commit 4e04148 (run release-3, started 20:18 on the
+  build machine, not ended when this was written) has so far given: the
+  lane's SIGNOFF PASS, 26 items, with release-2's figures and views byte
+  for byte the same (lane flow 3,924 s); the top's databases through the
+  leakage stage (placement, global route, detailed route, repair stage,
+  recovery) byte for byte top-route-10's. Its top patch, trim and final
+  stages, the top's sign-off, the own checks and its run time were not
+  reached; none of its figures is used in the table.
 - The full routes of the repair and patch stages move clock arrivals and
   slack by some ps: on top-route-10 the repair stage's route left a setup
   miss of -4.2 ps and the patch stage's -1.3 ps, which the trim stage
