@@ -205,9 +205,9 @@ sign-off 38 min, flat timing 4 min; 4 h 30 min in all.
   build machine, not ended when this was written) has so far given: the
   lane's SIGNOFF PASS, 26 items, with release-2's figures and views byte
   for byte the same (lane flow 3,924 s); the top's databases through the
-  leakage stage (placement, global route, detailed route, repair stage,
-  recovery) byte for byte top-route-10's. Its top patch, trim and final
-  stages, the top's sign-off, the own checks and its run time were not
+  patch stage (placement, global route, detailed route, repair stage,
+  recovery, patch stage) byte for byte top-route-10's. Its top trim and
+  final stages, the top's sign-off, the own checks and its run time were not
   reached; none of its figures is used in the table.
 - The full routes of the repair and patch stages move clock arrivals and
   slack by some ps: on top-route-10 the repair stage's route left a setup
