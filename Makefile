@@ -400,8 +400,9 @@ signoff-steps: $(addprefix step-,$(SIGNOFF_STEP_NAMES))
 
 step-lane-flow:
 	@$(call step,lane-flow,$(STEP_MAKE) DESIGN=vr_lane BUILD_DIR=build/vr_lane final)
+# The lane's three corners are sessions of their own, so they run side by side
 step-lane-views: step-lane-flow
-	@$(call step,lane-views,$(STEP_MAKE) DESIGN=itapua_vr BUILD_DIR=build/itapua_vr lane-views)
+	@$(call step,lane-views,$(MAKE) -j3 --no-print-directory DESIGN=itapua_vr BUILD_DIR=build/itapua_vr lane-views)
 step-lane-signoff: step-lane-flow
 	@$(call step,lane-signoff,signoff run signoff/vr_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS))
 step-top-flow: step-lane-views

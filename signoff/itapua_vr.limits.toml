@@ -59,3 +59,14 @@ min = 8.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 16.0
+
+# outline, specification section 12: die 498.528 x 332.640 um, a 3:2 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 165831
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51

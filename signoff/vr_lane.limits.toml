@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline, specification section 12: die 115.776 x 118.800 um at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13755
