@@ -107,6 +107,31 @@ cross the lanes at 5.4 um; the lanes' own grid is M1 and M2 rails with M5
 straps 2.7 um apart. The static drop budget is 2% of the supply per rail,
 shared 1.7% for the top and 0.3% inside a lane (specification section 11).
 
+The following table gives the block's power at TT in ``func`` from
+sign-off's power check of run release-4. The activity is that of the
+testbench's workload run (``test=workload``, 3,340 ns at 941 ps), simulated
+without cell delays, so glitch power is left out. Each lane counts with the
+power of its own sign-off run on the same test. The SRAM row is an
+estimate: the SRAM views are typical only, and sign-off adds the limits'
+per-macro figures (4.0 mW for each ``fakeram_256x64``, 2.5 mW for each
+``fakeram7_256x32`` and 2.0 mW for each ``fakeregfile_128x64``) to what
+their Liberty gives.
+
+=======================  ==========  ==========  ========  ==========  ========  ============
+Part (mW)                Internal    Switching   Leakage   Per-macro   Total     Clock
+                                                           figure                network
+=======================  ==========  ==========  ========  ==========  ========  ============
+Top cells                13.13       7.03        0.016     n/a         20.17     7.16
+Eight SRAMs (estimate)   28.60       0.05        1.031     25.00       54.68     n/a
+One lane                 8.74        4.04        0.017     n/a         12.80     3.77
+Eight lanes              69.90       32.33       0.134     n/a         102.37    30.14
+Block                    111.63      39.41       1.181     25.00       177.22    37.30
+=======================  ==========  ==========  ========  ==========  ========  ============
+
+The clock network's power is part of the internal and switching power of
+its row. Sign-off's macro power (157.05 mW) is the eight lanes and the
+eight SRAMs together. The workload run takes 591.9 nJ at TT.
+
 7 Keep-out
 ==========
 
@@ -135,31 +160,32 @@ Parent                 M8 and M9 free between the supply straps only where the
 ============================
 
 Sign-off timing on the sign-off parasitics, worst slack in ps, from run
-release-2 (one ``make signoff`` from a clean checkout, in which both levels
-give SIGNOFF PASS; the top is timed with the lanes as their Liberty
-views):
+release-4 (one ``make signoff`` from a clean checkout of 7e5cf90, in which
+both levels give SIGNOFF PASS; the top is timed with the lanes as their
+Liberty views):
 
 =====  ======  ==============  ==============  ==============  ==============
 Level  Mode    Setup SS        Setup FF        Hold SS         Hold FF
 =====  ======  ==============  ==============  ==============  ==============
 Lane   func    +10.1           +231.5          +30.5           +4.2
 Lane   shift   +1311.1         +1455.5         +30.5           +4.2
-Top    func    +4.3            +196.0          +40.4           +1.8
-Top    shift   +668.4          +1062.7         +40.4           +1.8
+Top    func    +4.4            +229.2          +38.0           +7.2
+Top    shift   +691.2          +1073.5         +38.0           +7.2
 =====  ======  ==============  ==============  ==============  ==============
 
 Clock latency from the ``clk`` pin to the top's registers, sign-off's
-mean arrival on release-2: 452.0 ps at SS, 341.3 ps at TT, 278.1 ps at
-FF. The port registers lie within 46.3 ps of that mean at SS (sign-off's
-limit 47.05 ps), 42.4 ps at TT and 39.9 ps at FF. The project's clock
-report on the same parasitics gives a top register skew of 96.7 ps at SS,
-the lanes' registers -1.2 to +39.7 ps after the top's mean at SS, and the
-east SRAM pair's clock pins 74 to 87 ps after it.
+mean arrival on release-4: 454.1 ps at SS, 342.9 ps at TT, 279.3 ps at
+FF. The port registers lie within 41.8 ps of that mean at SS (sign-off's
+limit 47.05 ps), 37.7 ps at TT and 35.4 ps at FF. The project's clock
+report on the same parasitics gives a top register skew of 67.9 ps at SS,
+58.2 ps at FF and 59.6 ps at TT, the lanes' registers +2.0 to +46.7 ps
+after the top's mean at SS, and the SRAM clock pins -39.5 to +8.0 ps from
+it.
 
 Flat timing of the top with its eight lanes as netlists (``make
-flat-timing`` on release-2's outputs) gives +4.4 ps of setup at SS and
-+1.8 ps of hold at FF between pins, +13.2 ps of setup at SS on the paths
-into the lanes and +83.4 ps out of them, and +16.5 and +12.8 ps of hold at
+flat-timing`` on release-4's outputs) gives +10.1 ps of setup at SS and
++3.2 ps of hold at FF between pins, +45.6 ps of setup at SS on the paths
+into the lanes and +87.9 ps out of them, and +15.6 and +21.7 ps of hold at
 FF. The worst paths of each group are in the run records (``runs/``); the
 full reports are in ``build/signoff/<level>/timing/<mode>/<corner>/``.
 
@@ -174,17 +200,17 @@ Level         Recovery    RVT                  LVT                  SLVT        
 ============  ==========  ===================  ===================  ===================  ============
 Lane          before      43,246 (82.6%)       8,602 (16.4%)        503 (1.0%)           18.49 uW
 Lane          after       48,242 (92.2%)       3,862 (7.4%)         247 (0.5%)           12.97 uW
-Top cells     before      56,888 (95.3%)       2,499 (4.2%)         314 (0.5%)           14.63 uW
-Top cells     after       57,812 (96.8%)       1,768 (3.0%)         154 (0.3%)           12.64 uW
+Top cells     before      55,928 (95.3%)       2,502 (4.3%)         267 (0.5%)           14.10 uW
+Top cells     after       56,784 (96.7%)       1,765 (3.0%)         159 (0.3%)           12.55 uW
 ============  ==========  ===================  ===================  ===================  ============
 
-The lane figures are from run lane-route-3, which release-2 reproduced;
-the top's (its own cells, lanes and SRAMs left out) from run release-2,
-before recovery from the recovery stage's report and after it from the
-project's Vt check on the final database (which holds the patch stage's
-32 hold buffers too). With its eight lanes the block holds 478,542
-standard cells, 92.7% RVT and 0.4% SLVT, with 116.4 uW of standard-cell
-leakage at TT after recovery (162.5 uW before).
+The lane figures are from run lane-route-3, which release-2 and release-4
+reproduced. The top's (its own cells, lanes and SRAMs left out) are from
+run release-4, before recovery from the recovery stage's report and after
+it from the project's Vt check on the final database. With its eight
+lanes the block holds 477,516 standard cells, 92.7% RVT and 0.4% SLVT,
+with 116.3 uW of standard-cell leakage at TT after recovery (162.0 uW
+before).
 
 On the lane, recovery moved 5,151 cells one
 Vt up and left setup at +10.1 ps at SS (from +19.7) and hold at +4.2 ps at

@@ -698,17 +698,18 @@ Level       Recovery   RVT             LVT            SLVT         TT leakage
 ==========  =========  ==============  =============  ===========  ===========
 Lane        before     43,246 (82.6%)  8,602 (16.4%)  503 (1.0%)   18.49 uW
 Lane        after      48,242 (92.2%)  3,862 (7.4%)   247 (0.5%)   12.97 uW
-Top cells   before     56,888 (95.3%)  2,499 (4.2%)   314 (0.5%)   14.63 uW
-Top cells   after      57,812 (96.8%)  1,768 (3.0%)   154 (0.3%)   12.64 uW
+Top cells   before     55,928 (95.3%)  2,502 (4.3%)   267 (0.5%)   14.10 uW
+Top cells   after      56,784 (96.7%)  1,765 (3.0%)   159 (0.3%)   12.55 uW
 ==========  =========  ==============  =============  ===========  ===========
 
-Lane figures are from run lane-route-3, which release-2 reproduced; top
-figures (the top's own cells, lanes and SRAMs left out) from run release-2:
-before recovery from the recovery stage's report, after it from the
-project's Vt check on the final database, which holds the patch stage's
-32 hold buffers too. With its eight lanes the whole block holds 478,542
-standard cells (RVT 92.7%, SLVT 0.4%) and 116.4 uW of standard-cell
-leakage at TT after recovery (162.5 uW before).
+Lane figures are from run lane-route-3, which release-2 and release-4
+reproduced. Top figures (the top's own cells, lanes and SRAMs left out)
+are from run release-4: before recovery from the recovery stage's report,
+after it from the project's Vt check on the final database, which holds
+the patch stage's 10 hold buffers and the trim stage's change too. With
+its eight lanes the whole block holds 477,516 standard cells (RVT 92.7%,
+SLVT 0.4%) and 116.3 uW of standard-cell leakage at TT after recovery
+(162.0 uW before).
 
 12 RTL freeze
 =============
@@ -726,11 +727,12 @@ of 484.704 x 324.000 um with a 47.52 um spine. The routed lane held 7,452
 um2 of cells and taps, 5.5% more than its scan netlist, and the top's global
 route found the spine short of horizontal tracks beside the SRAMs. The
 outline of section 9 (lane 115.776 x 118.800 um, top 498.528 x 332.640 um)
-follows from those two results. Both levels are signed off on it in one
-``make signoff`` from a clean checkout (run release-2), so it can join the
-limits as a goal on ``die_area_um2``. Its figures, as sign-off reads them
-from that run's routed databases (the same as lane-route-3's and
-top-route-9's):
+follows from those two results. It is in the limits as goals: a die of at
+most 13,755 um2 for the lane, and of at most 165,831 um2 with a width 1.49
+to 1.51 times its height for the top. Both levels pass them in one
+``make signoff`` from a clean checkout (run release-4). The figures, as
+sign-off reads them from that run's routed databases (the same as
+release-2's):
 
 =====  ======================  ======================  ============  =============
 Level  Die (um)                Core (um)               Die (um2)     Core (um2)
@@ -740,5 +742,5 @@ Top    498.528 x 332.640       494.208 x 328.320       165,830.4     162,258.4
 =====  ======================  ======================  ============  =============
 
 The top's core holds the eight lanes and eight SRAMs (114,106.5 um2 of
-macros) and 8,418.1 um2 of its own cells: 75.6% of the core in sign-off's
-count (release-2).
+macros) and 8,343.4 um2 of its own cells: 75.6% of the core in sign-off's
+count (release-4; release-2 held 8,418.1 um2 of cells).

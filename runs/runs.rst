@@ -32,6 +32,7 @@ top-route-9     itapua_vr    sign-off     +4.3 (10)   0           +1.8       0  
 release-2       both         sign-off     +4.3 (11)   0           +1.8       0       0      3ab2c86
 top-route-10    itapua_vr    sign-off     +4.4 (12)   0           +7.2       0       0      5aa14ad
 top-cts-3       itapua_vr    global rt.   +10.6 (13)  0           +12.1      0       n/a    c7486e8
+release-4       both         sign-off     +4.4 (14)   0           +7.2       0       0      7e5cf90
 ==============  ===========  ===========  ==========  ==========  =========  ======  =====  =========
 
 (1) The placed slack of the netlist with the kit's adder cells, which was
@@ -87,6 +88,14 @@ setting from the commit that added its record: SIGNOFF PASS, 29 items
 buffers on earlier taps, not kept: 37 fewer hold buffers through global
 route, the tree's balance under three leaves broken by 50 ps; see
 top-cts-3.
+
+(14) ``make signoff`` from a clean checkout, uninterrupted, in 4 h 20 min:
+SIGNOFF PASS on both levels (lane 27 items, top 29, lock and the outline
+goals included) with release-2's lane and top-route-10's top (final
+netlist and DEF byte for byte), every own check passed, and
+``signoff run --release`` run on both levels' outputs; see release-4.
+Run release-3 (the same flow, commit 4e04148) ended with its machine
+before the top's trim stage and is not recorded.
 
 Areas: lane-route-1 has 7,394 um2 of cells (50.5% of the core) after
 routing. lane-place-1 has 7,066 um2 of cells in a 14,753 um2 core. The top's

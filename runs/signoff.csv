@@ -3,19 +3,20 @@ itapua_vr,bench_crossings_per_cycle,8
 itapua_vr,bench_cycles,3537
 itapua_vr,bench_cycles_per_tile_two_edge,73
 itapua_vr,bench_pixels_per_cycle,16
-itapua_vr,cell_area_um2,8418.07
+itapua_vr,cell_area_um2,8343.36
 itapua_vr,core_area_um2,162258
 itapua_vr,die_area_um2,165830
+itapua_vr,die_aspect,1.4987
 itapua_vr,excepted_endpoints,4
 itapua_vr,exceptions,4
-itapua_vr,hold_slack_ns,0.001823
+itapua_vr,hold_slack_ns,0.007241
 itapua_vr,max_delays_ns,0.941
 itapua_vr,period_ns,0.941
-itapua_vr,power_mw,177.329
-itapua_vr,setup_slack_ns,0.004289
+itapua_vr,power_mw,177.224
+itapua_vr,setup_slack_ns,0.004385
 itapua_vr,synth_cells,53757
 itapua_vr,timed_endpoints,44663
-itapua_vr,wire_length_um,585425
+itapua_vr,wire_length_um,584712
 vr_lane,bench_crossings_per_cycle,8
 vr_lane,bench_cycles,3537
 vr_lane,bench_cycles_per_tile_two_edge,73

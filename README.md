@@ -8,64 +8,52 @@ of each path, front to back, sixteen pixels a beat. It is built on ASAP7 at
 1.0625 GHz (941 ps at SS) as a top level, `itapua_vr`, with eight hardened
 lane partitions, `vr_lane`, and eight SRAM macros.
 
-![Routed top](runs/release-2.png)
+![Routed top](runs/release-4.png)
 
 The routed top's GDS down to its cells, M1 to M5: eight lanes in two rows,
 the spine with its SRAMs between them, the keep-out north of the spine
-east of the middle channel (run release-2, `make gds-image`).
+east of the middle channel (run release-4, `make gds-image`).
 
 ## Status
 
-Release 1.1 is commit d942b30 (see Release). Its figures come from
-run release-2 (`runs/release-2.rst`): one uninterrupted `make signoff`
-from a clean checkout of 3ab2c86, which took 4 h 30 min (16,174 s) on this
-machine. Both levels give SIGNOFF PASS in it, with the lock item judged,
-and every own check passes on its outputs. Its flow is that of top-route-9
-(`runs/top-route-9.rst`), and the run reproduced top-route-9's and
-lane-route-3's sign-off figures in every value.
+Release 1.2 is the commit that added its subsection under Release. Its figures come from
+run release-4 (`runs/release-4.rst`): one uninterrupted `make signoff`
+from a clean checkout of 7e5cf90, which took 4 h 20 min (15,616 s) on this
+machine. Both levels give SIGNOFF PASS in it, with the lock item judged
+and the outline goals of the limits passed, and every own check passes on
+its outputs. `signoff run --release` passes on the lane's outputs (28 items, `record` included); the top's release run is an open item until its verdict is recorded. The run reproduced
+release-2's lane (its final database and views byte for byte) and
+top-route-10's top (its final netlist and DEF byte for byte).
 
 The lane, `vr_lane`, is signed off after leakage recovery:
-`signoff run signoff/vr_lane.toml` gives SIGNOFF PASS, 26 items passed,
+`signoff run signoff/vr_lane.toml` gives SIGNOFF PASS, 27 items passed,
 with setup +10.1 ps at SS, hold +4.2 ps at FF and 56.0% utilization.
 Leakage recovery took its TT leakage from 18.49 to 12.97 uW and RVT from
 82.6% to 92.2% of its cells; the cells on its boundary paths keep their
 cells, so its views changed only in the last digits.
 
 The top, `itapua_vr`, is signed off: `signoff run signoff/itapua_vr.toml`
-gives SIGNOFF PASS, 29 items passed (frozen, antenna, rebuilt, faults and
-record not applicable). Setup is +4.3 ps at SS and hold +1.8 ps at FF on
-sign-off's parasitics in func and shift; clock pin slew 53.5 ps at TT,
-port register skew 46.3 ps (limit 47.05 ps); no pin over the slew,
-capacitance or fanout limits; DRC, routing and LVS clean; static drop
-0.945% on the worse rail. Flat timing across the hierarchy passes (+4.4 ps
-setup at SS, +1.8 ps hold at FF between pins). The flow reaches it with
-twenty foot rows and strong drivers on the middle channel
-(`flow/itapua_vr/crossing.tcl`), scan chains reordered by clock arrival
-after the tree (`flow/itapua_vr/restitch.tcl`), and two stages after
-leakage recovery: a patch stage (`flow/scripts/patch.tcl`: late port
-registers' leaves fed earlier, hold repaired, the block routed again) and
-a trim stage (`flow/scripts/trim.tcl`: a hold miss mended by one clock
-buffer's Vt, no wire moved).
-
-The flow at the head of the repository differs from release 1.1 in two
-steps of the top, both signed off in run top-route-10
-(`runs/top-route-10.rst`): the SRAMs' clock buffers move to taps chosen
-by arrival (`SRAM_TAPS = 1` in `flow/itapua_vr.mk`), and the trim stage
-mends setup misses by Vt as well as hold. top-route-10 rebuilt the top
-from release-2's placement with this flow (commit 5aa14ad with
-`SRAM_TAPS = 1`) and gives SIGNOFF PASS, 29 items passed (the lock item
-not compared in its folder): setup +4.4 ps at SS, hold +7.2 ps at FF
-(release-2: +4.3 and +1.8), port register skew 41.8 ps (46.3), the top
-registers' skew 67.9 ps at SS (96.7), and 1,399 hold buffers in the final
-netlist (2,429). A clean `make signoff` of this flow has not been run;
-the figures of the table below that name release-2 come from the flow of
-release 1.1.
+gives SIGNOFF PASS, 29 items passed (frozen, antenna, rebuilt, faults and record not applicable). Setup is +4.4 ps at SS and hold
++7.2 ps at FF on sign-off's parasitics in func and shift; clock pin
+slew 53.1 ps at TT, port register skew 41.8 ps (limit 47.05
+ps); no pin over the slew, capacitance or fanout limits; DRC, routing and
+LVS clean; static drop 0.814% on the worse rail. Flat timing across the
+hierarchy passes (+10.1 ps setup at SS, +3.2 ps hold at FF
+between pins). The flow reaches it with twenty foot rows and strong
+drivers on the middle channel (`flow/itapua_vr/crossing.tcl`), scan
+chains reordered by clock arrival after the tree
+(`flow/itapua_vr/restitch.tcl`), the SRAMs' clock buffers on taps chosen
+by arrival (`SRAM_TAPS = 1`), and two stages after leakage recovery: a
+patch stage (`flow/scripts/patch.tcl`: late port registers' leaves fed
+earlier, hold repaired, the block routed again) and a trim stage
+(`flow/scripts/trim.tcl`: setup and hold misses mended by Vt, no wire
+moved).
 
 One target of the project's own is still missed: the top's hold buffers
-are 1,399 where hundreds are asked for (`signoff/pending`, own row). The
-hold-buffer report of top-route-10 classes them: 690 on the input ports'
-paths, 388 on scan inputs, 153 on other data inputs, 151 on paths into
-the SRAMs (1,139 in release-2) and 17 on lane outputs.
+are 1,399 where hundreds are asked for (`signoff/pending`, row
+`itapua_vr_hold_buffers`). The hold-buffer report of release-4 classes
+them: 690 on the input ports' paths, 388 on scan inputs, 153 on other
+data inputs, 151 on paths into the SRAMs and 17 on lane outputs.
 
 The RTL is frozen (specification section 12). One change has been made
 under the freeze since the first pass: the broadcast registers have one copy
@@ -78,34 +66,35 @@ Targets against measured results are given below. Each figure names its run
 |---|---|---|---|---|
 | Crossing rate | 8.0 a cycle | 8.00 | bench workload, 3d22b67 | met |
 | Output rate | 16.0 pixels a cycle | 16.00 | bench workload, 3d22b67 | met |
-| Bench runs | all pass | 14 of 14 items on each level | release-2, 3ab2c86 | met |
-| Lane mutants | 85% of the draw | 27 of 30 (90%), 19 of 20 (95%) | release-2, 3ab2c86 | met |
-| Top mutants | 85% of the draw | 29 of 30 (96.7%), 19 of 20 (95%), equivalent mutants left out; survivors: a lane reset stuck at 0, a hold stuck at 1 (see Open items) | release-2, 3ab2c86 | met |
-| Coverage | 90% lines and branches | lane 100% and 100%; top 100% and 99.3% | release-2, 3ab2c86 | met |
+| Bench runs | all pass | 14 of 14 items on each level | release-4, 7e5cf90 | met |
+| Lane mutants | 85% of the draw | 27 of 30 (90%), 19 of 20 (95%) | release-4, 7e5cf90 | met |
+| Top mutants | 85% of the draw | 29 of 30 (96.7%), 19 of 20 (95%), equivalent mutants left out; survivors: a lane reset stuck at 0, a hold stuck at 1 (see Open items) | release-4, 7e5cf90 | met |
+| Coverage | 90% lines and branches | lane 100% and 100%; top 100% and 99.3% | release-4, 7e5cf90 | met |
 | Lane cells | 26,000 (estimate, corrected) | 50,135 synthesized | lane-synth-1, 294ca29 | estimate corrected |
-| Top cells | 1.5 x 53,000 = 79,500 | 53,757 synthesized (sign-off count), 59,734 placed | release-2, 3ab2c86 | met |
-| Lane setup at SS, hold at FF | met | +10.1 ps, +4.2 ps after leakage recovery (routed, extracted); SIGNOFF PASS, 26 items | release-2, 3ab2c86 (as lane-route-3) | met |
-| Lane utilization | 56% | 56.0% routed (sign-off's count) | release-2, 3ab2c86 | met |
-| Lane static drop | 0.3% | 0.120% (0.84 mV) | release-2, 3ab2c86 | met |
-| Lane DRC, LVS, routing | clean | 0 violations, LVS by trace pass | release-2, 3ab2c86 | met |
-| Lane clock | slew 60 ps at TT | latency 268 ps, skew 33 ps, slew 27.3 ps | release-2, 3ab2c86 | met |
+| Top cells | 1.5 x 53,000 = 79,500 | 53,757 synthesized (sign-off count), 58,708 placed | release-4, 7e5cf90 | met |
+| Lane setup at SS, hold at FF | met | +10.1 ps, +4.2 ps after leakage recovery (routed, extracted); SIGNOFF PASS, 27 items | release-4, 7e5cf90 (as release-2 and lane-route-3) | met |
+| Lane utilization | 56% | 56.0% routed (sign-off's count) | release-4, 7e5cf90 | met |
+| Lane static drop | 0.3% | 0.120% (0.84 mV) | release-4, 7e5cf90 | met |
+| Lane DRC, LVS, routing | clean | 0 violations, LVS by trace pass | release-4, 7e5cf90 | met |
+| Lane clock | slew 60 ps at TT | latency 268 ps, skew 33 ps, slew 27.3 ps | release-4, 7e5cf90 | met |
 | Lane insertion delay | a lane target | routed SS 237, TT 176, FF 142 ps | lane-route-3 (clock report on its sign-off parasitics), 8c90a1b | recorded |
-| Lane Vt mix and leakage | SLVT at most 35%, RVT at least 30% | after recovery 92.2% RVT, 7.4% LVT, 0.5% SLVT, 12.97 uW at TT; before 82.6%, 16.4%, 1.0%, 18.49 uW | lane-route-3, 8c90a1b; VT PASS in release-2, 3ab2c86 | met |
-| Outline | 3:2 | top die 498.528 x 332.640 um (1.499, 165,830.4 um2), core 494.208 x 328.320 um (162,258.4 um2); lane die 115.776 x 118.800 um (13,754.2 um2), core 113.616 x 116.640 um (13,252.2 um2) | release-2, 3ab2c86 | met |
+| Lane Vt mix and leakage | SLVT at most 35%, RVT at least 30% | after recovery 92.2% RVT, 7.4% LVT, 0.5% SLVT, 12.97 uW at TT; before 82.6%, 16.4%, 1.0%, 18.49 uW | lane-route-3, 8c90a1b; VT PASS in release-4, 7e5cf90 | met |
+| Outline | 3:2; in the limits as goals: top die at most 165,831 um2, width 1.49 to 1.51 times height; lane die at most 13,755 um2 | top die 498.528 x 332.640 um (1.4987, 165,830.4 um2), core 494.208 x 328.320 um (162,258.4 um2); lane die 115.776 x 118.800 um (13,754.2 um2), core 113.616 x 116.640 um (13,252.2 um2); goals item passes on both levels | release-4, 7e5cf90 | met |
 | Channels | at most 12 um | 10.368 um | top-route-4, 8e39670 | met |
 | Keep-out | 20 x 20 um, north half, no cells, no routing below M5 | 20.088 x 20.250 um, blockages on M1 to M4 | top-route-4 floorplan check, 8e39670 | met at floorplan |
 | Spine track demand | (derived) | worst cut 41% over the SRAMs, 29% elsewhere | top-route-4 placement (trial), c62e9dd | recorded |
 | Top global route | no overflow | 0 overflow, 44 s; setup +10.1 ps, hold +11.7 ps after repair | top-route-4, 8f727ce | met |
-| Top hold buffers | hundreds (few at the boundary) | 1,399 in the final netlist (1,235 after the tree, 48 at global route, 106 in the repair stage, 10 in the patch stage): 690 on input-port paths, 388 on scan inputs, 153 on other data inputs, 151 on paths into the SRAMs, 17 on lane outputs (hold-buffer report); release-2: 2,429 | top-route-10, 5aa14ad with `SRAM_TAPS = 1`; release-2, 3ab2c86 | open, own pending row |
-| Top routed timing | met at SS and FF | every setup and hold item met in func and shift: setup +4.3 ps at SS, hold +1.8 ps at FF; SIGNOFF PASS, 29 items. top-route-10: setup +4.4 ps at SS, hold +7.2 ps at FF, SIGNOFF PASS, 29 items | release-2, 3ab2c86; top-route-10, 5aa14ad with `SRAM_TAPS = 1` | met |
-| Top clock | lanes level with the top's registers, slew 60 ps at TT | clocks item passes: clock pin slew 53.5 ps at TT, port register skew 46.3 ps (limit 47.05), latency 452.0 ps at SS; top register skew 96.7 ps at SS, lanes -1.2 to +39.7 ps after the top's mean at SS; the east SRAM pair clocked 74 to 87 ps after it (clock report). top-route-10: clock pin slew 53.1 ps, port register skew 41.8 ps, top register skew 67.9 ps at SS, SRAM clock pins -39.5 to +8.0 ps from the registers' mean, lanes +2.0 to +46.7 ps | release-2, 3ab2c86; top-route-10, 5aa14ad with `SRAM_TAPS = 1` | met |
-| Top DRC, LVS, routing | clean | DRC pass, 0 violations (340 of 1,700 windows judged, as sign-off draws them); routing pass (every rule, 0 opens and shorts); LVS pass, 7 of 7 | release-2, 3ab2c86 | met |
-| Top slew and capacitance | within the Liberty limits | electrical item passes, 13 of 13: no pin over the slew, capacitance or fanout limits at SS, TT or FF (top-route-7b: 6 slew pins at SS, worst 351 ps) | release-2, 3ab2c86 | met |
-| Top static drop | 1.7% | ir item passes; 0.809% VDD, 0.945% VSS | release-2, 3ab2c86 | met |
-| Static drop, combined | 2% per rail | 0.929% VDD, 1.051% VSS (top 0.809 / 0.945, lane 0.120 / 0.106) | release-2, 3ab2c86 | met |
-| Top Vt mix and leakage | SLVT at most 35%, RVT at least 30% | final 96.8% RVT, 3.0% LVT, 0.3% SLVT, 12.64 uW at TT (top cells); before recovery 95.3%, 4.2%, 0.5%, 14.63 uW | release-2, 3ab2c86 | met |
-| Flat timing across the hierarchy | met | FLAT TIMING PASS: paths between pins +4.4 ps setup at SS, +1.8 ps hold at FF; crossing paths setup +13.2 ps top to lane, +83.4 ps lane to top at SS, hold +16.5 / +12.8 ps at FF; port paths reported apart (-12.8 ps at SS against a reference moved into a lane) | release-2, 3ab2c86 | met |
-| `make signoff` run time | 5 h on this machine | 4 h 30 min (16,174 s), uninterrupted from a clean checkout, both levels SIGNOFF PASS | release-2, 3ab2c86 | met |
+| Top hold buffers | hundreds (few at the boundary) | 1,399 in the final netlist (1,235 after the tree, 48 at global route, 106 in the repair stage, 10 in the patch stage): 690 on input-port paths, 388 on scan inputs, 153 on other data inputs, 151 on paths into the SRAMs, 17 on lane outputs (hold-buffer report); release-2: 2,429 | release-4, 7e5cf90 | open, own pending row |
+| Top routed timing | met at SS and FF | every setup and hold item met in func and shift: setup +4.4 ps at SS, hold +7.2 ps at FF; SIGNOFF PASS, 29 items | release-4, 7e5cf90 | met |
+| Top clock | lanes level with the top's registers, slew 60 ps at TT | clocks item passes: clock pin slew 53.1 ps at TT, port register skew 41.8 ps (limit 47.05), latency 454.1 ps at SS; top register skew 67.9 ps at SS, SRAM clock pins -39.5 to +8.0 ps from the registers' mean, lanes +2.0 to +46.7 ps after it at SS (clock report) | release-4, 7e5cf90 | met |
+| Top DRC, LVS, routing | clean | DRC pass, 0 violations (340 of 1,700 windows judged, as sign-off draws them); routing pass (every rule, 0 opens and shorts); LVS pass, 7 of 7 | release-4, 7e5cf90 | met |
+| Top slew and capacitance | within the Liberty limits | electrical item passes, 13 of 13: no pin over the slew, capacitance or fanout limits at SS, TT or FF (top-route-7b: 6 slew pins at SS, worst 351 ps) | release-4, 7e5cf90 | met |
+| Top static drop | 1.7% | ir item passes; 0.814% VDD, 0.813% VSS | release-4, 7e5cf90 | met |
+| Static drop, combined | 2% per rail | 0.934% VDD, 0.919% VSS (top 0.814 / 0.813, lane 0.120 / 0.106) | release-4, 7e5cf90 | met |
+| Top Vt mix and leakage | SLVT at most 35%, RVT at least 30% | final 96.7% RVT, 3.0% LVT, 0.3% SLVT, 12.55 uW at TT (top cells); before recovery 95.3%, 4.3%, 0.5%, 14.10 uW | release-4, 7e5cf90 | met |
+| Power | given to the integrator | 177.2 mW at TT on the workload run: top cells 20.2 (clock network 7.2), eight SRAMs 54.7 (estimate: typical-only views and the limits' per-macro figures), eight lanes 102.4 (12.8 each); internal 111.6, switching 39.4, leakage 1.2, per-macro figures 25.0 (integration notes, section 6) | release-4, 7e5cf90 | recorded |
+| Flat timing across the hierarchy | met | FLAT TIMING PASS: paths between pins +10.1 ps setup at SS, +3.2 ps hold at FF; crossing paths setup +45.6 ps top to lane, +87.9 ps lane to top at SS, hold +15.6 / +21.7 ps at FF; port paths reported apart (-15.0 ps at SS against a reference moved into a lane) | release-4, 7e5cf90 | met |
+| `make signoff` run time | 5 h on this machine | 4 h 20 min (15,616 s), uninterrupted from a clean checkout, both levels SIGNOFF PASS | release-4, 7e5cf90 | met |
 
 ## Layout of the repository
 
@@ -151,7 +140,7 @@ Other targets:
 | `make DESIGN=itapua_vr` | The top from RTL to GDS, built on the routed lane's views, at 8 threads (detailed routing at 12), with the post-route repair stage (top-route-4: synthesis to placement 20 min, clock tree 8 min, global route stage 13 min) |
 | `make DESIGN=itapua_vr track-demand` | Horizontal track demand across vertical cuts of the spine on the placed top (`TRACK_DB=` for another database) |
 | `make DESIGN=itapua_vr eco` | Post-route repair of the top (`flow/scripts/eco.tcl`): extraction as sign-off extracts, split of clock leaf nets whose registers lie far apart, repair of slew, capacitance (both with a 10% margin), setup and hold, and the whole block routed again on its guides; `ECO_CLOCK=1` adds its clock steps (clock gates on earlier taps, delay ahead of early lanes, larger leaf buffers), which do not yet route well; `ECO_STAGE=` on the command line builds the final stage from the routed database without the stage |
-| `make DESIGN=... views` | Hand-off views of a level's final database in `build/DESIGN/views`: GDS (the top's with the lanes merged), LEF, Liberty and SPEF at SS, TT and FF (one corner a session, from the SDC without its driving cell), netlist, SDC of each mode (`flow/views.mk`); built for the top of top-route-6 |
+| `make DESIGN=... views` | Hand-off views of a level's final database in `build/DESIGN/views`: GDS (the top's with the lanes merged), LEF, Liberty and SPEF at SS, TT and FF (one corner a session, from the SDC without its driving cell), netlist, SDC of each mode (`flow/views.mk`); `make signoff` builds both levels' views |
 | `make DESIGN=... leakage` | Leakage recovery on the database that the final stage reads (`flow/scripts/leakage.tcl`, settings in `flow/leakage.mk`): Vt steps by slack at SS with setup and hold checked at SS and FF, drive steps with `LEAKAGE_RESIZE=1`; on the final path of both levels, and the lane keeps its boundary-path cells so that its views hold |
 | `make DESIGN=... gds-image` | Picture of the level's final GDS down to its cells, M1 to M5 (`flow/scripts/gds_image.py`) |
 | `make signoff` | Both levels to GDS, both sign-off runs and every own check, with a summary in `build/signoff/summary.txt` |
@@ -167,16 +156,17 @@ lane database whose views come out the same reruns nothing at the top. `make sig
 (`SIGNOFF_STEPS`): the lane's sign-off (4 jobs) and checks while the top is
 built, the top's views and checks while it is signed off (12 jobs, since
 its DRC windows are the last step on the run's path). Step
-times of run release-2 (`runs/release-2.rst`): the lane's flow 80 min
-(detailed route 51 min), its views 2 min, its sign-off 21 min; the top's
-flow 2.4 h (to global routing 24 min, detailed routing 35 min, repair stage
-38 min, patch stage 39 min, recovery, trim and final stages 7 min), its
-sign-off 38 min, flat timing 4 min; 4 h 30 min in all.
+times of run release-4 (`runs/release-4.rst`): the lane's flow 74 min
+(detailed route 48 min), its views 1 min, its sign-off 18 min; the top's
+flow 2.4 h (to global routing 23 min, detailed routing 37 min, repair stage
+37 min, patch stage 37 min, recovery, trim and final stages 9 min), its
+sign-off 38 min, flat timing 4 min; 4 h 20 min (15,616 s) in all.
 
 ## Open items
 
-- Hold buffers (own pending row): 1,399 in the top's final netlist
-  (top-route-10; 2,429 in release-2), where the target is hundreds. The
+- Hold buffers (own pending row `itapua_vr_hold_buffers`): 1,399 in the
+  top's final netlist (release-4, as top-route-10; 2,429 in release-2),
+  where the target is hundreds. The
   hold-buffer report (`make DESIGN=itapua_vr hold-chains`) classes them by
   the worst path through each chain at FF: 690 on the input ports' paths
   into the input stage, 388 on scan inputs and 153 on other data inputs
@@ -197,29 +187,17 @@ sign-off 38 min, flat timing 4 min; 4 h 30 min in all.
   new net delayed three other leaves by 50 ps; not kept). On the flow's
   estimated wires the input stage's leaves are not late: their 26 ps
   appear on the routed clock wires.
-- Top-route-10 is not yet a clean `make signoff`: it was rebuilt from
-  release-2's placement in a folder of its own, and its sign-off there
-  had no locked limits beside it (lock item not compared). Release 1.1
-  stays the released state until a clean run of this flow. A clean
-  `make signoff` of commit 4e04148 (run release-3, started 20:18 on the
-  build machine, not ended when this was written) has so far given: the
-  lane's SIGNOFF PASS, 26 items, with release-2's figures and views byte
-  for byte the same (lane flow 3,924 s); the top's databases through the
-  patch stage (placement, global route, detailed route, repair stage,
-  recovery, patch stage) byte for byte top-route-10's. Its top trim and
-  final stages, the top's sign-off, the own checks and its run time were not
-  reached; none of its figures is used in the table.
 - The full routes of the repair and patch stages move clock arrivals and
-  slack by some ps: on top-route-10 the repair stage's route left a setup
-  miss of -4.2 ps and the patch stage's -1.3 ps, which the trim stage
+  slack by some ps: on top-route-10 and release-4 the repair stage's route
+  left a setup miss of -4.2 ps and the patch stage's -1.3 ps, which the trim stage
   mended by one logic cell's Vt (release-2: an SRAM input 1.9 ps short of
   hold, mended by one clock buffer's Vt). Setup at SS ends at +4.4 ps.
 - Lane 6's registers arrive 46.7 ps after the top's registers' mean at SS
-  on top-route-10 (33.0 ps in release-2); sign-off's clock items pass.
+  on release-4 (33.0 ps in release-2); sign-off's clock items pass.
 - Flat timing judges the paths between pins and reports port paths apart:
   in the flat netlist the SDC refers the port budgets to a lane register
   (verification document, section 4.5). Port paths read -12.8 ps at SS
-  there in release-2 and -15.0 ps in top-route-10; sign-off, which times
+  there in release-2 and -15.0 ps in release-4; sign-off, which times
   them on the top, meets every setup item (worst +4.3 and +4.4 ps).
 - The leakage stage keeps 25 ps of setup on the top because its
   three-corner session refers the port budgets to another register than
@@ -239,15 +217,48 @@ sign-off 38 min, flat timing 4 min; 4 h 30 min in all.
   reset shorter than the minimum, and a hold of the left-clip register
   (`u_segment.hold` stuck at 1 for `x5_left_clip`), seen only from an
   all-zero start.
-- The outline (specification section 12) is signed off on both levels in
-  one `make signoff` (release-2) and can join the limits.
-- Run time: `make signoff` took 4 h 30 min (release-2), within the 5 h
-  asked for. The lane's flow and the top's flow follow one another
-  (3.7 h together); the lane's detailed route (51 min at 8 threads) and the
-  top's detailed route, repair stage and patch stage (35 to 39 min each at
-  12 threads) are the largest steps.
+- The top's release bars: `signoff run signoff/itapua_vr.toml --release`
+  on release-4's outputs had not ended at this commit, so whether the top
+  passes them is not yet recorded.
+- Run time: `make signoff` took 4 h 20 min (15,616 s) in release-4 (release-2: 4 h
+  30 min), within the 5 h asked for, with little margin for a slower
+  machine. The lane's flow and the top's flow follow one another
+  (3.6 h together): only the top's elaboration and synthesis, under a
+  minute, need no more of the lane than its ports, since the top's
+  floorplan reads the routed lane's abstract and its placement the routed
+  lane's Liberty. The lane's detailed route (48 min at 8 threads) and the
+  top's detailed route, repair stage and patch stage (37 min each at 12
+  threads) are the largest steps.
 
 ## Release
+
+### Release 1.2
+
+Release 1.2 is the commit that added this subsection. Its
+design, flow and sign-off configurations are those of commit 7e5cf90: the
+flow of release 1.1 with the SRAMs' clock buffers on taps chosen by
+arrival (`SRAM_TAPS = 1`) and the trim stage's setup mends by Vt, and the
+limits with the outline goals. Its figures come from run release-4, one
+uninterrupted `make signoff` from a clean checkout of 7e5cf90 (4 h 20 min (15,616 s),
+`runs/release-4.rst`), in which both levels give SIGNOFF PASS with the
+lock item judged and the outline goals passed, and every own check passes.
+`runs/signoff.csv` is that run's record of both sign-off runs.
+
+The release bars were run on release-4's outputs, each level in a folder
+of its own (`signoff run signoff/NAME.toml --release`). The lane's gives
+SIGNOFF PASS, 28 items passed, one more than its sign-off run (`record`,
+18 of 18 figures as `runs/signoff.csv` holds them). The top's had not
+ended at this commit; a first attempt beside the top's sign-off run ran
+out of memory and was stopped by the system after its power item.
+
+The release contains what release 1.1 contained, with the hold buffers
+down from 2,429 to 1,399, the power of each level and of the block in the
+integration notes (section 6), and the integration notes brought up to
+release-4. The open row of `signoff/pending` is the project's own:
+
+| Level | Item | Figure (release-4) | Cause |
+|---|---|---|---|
+| itapua_vr | hold buffers (own target: hundreds), `itapua_vr_hold_buffers` | 1,399 in the final netlist | Clock skew against the hold paths: 690 on input-port paths (launched at the SDC's reference pin, no clock reconvergence credit, the input stage's leaves about 26 ps after the reference), 388 on scan inputs, 153 on data inputs, 151 on register-to-SRAM paths, 17 on lane outputs; seven attempts listed in the open items |
 
 ### Release 1.1
 
