@@ -16,7 +16,7 @@ east of the middle channel (run release-4, `make gds-image`).
 
 ## Status
 
-Release 1.2 is the commit that added its subsection under Release. Its figures come from
+Release 1.2 is commit b9eea71 (see Release). Its figures come from
 run release-4 (`runs/release-4.rst`): one uninterrupted `make signoff`
 from a clean checkout of 7e5cf90, which took 4 h 20 min (15,616 s) on this
 machine. Both levels give SIGNOFF PASS in it, with the lock item judged
@@ -234,7 +234,7 @@ sign-off 38 min, flat timing 4 min; 4 h 20 min (15,616 s) in all.
 
 ### Release 1.2
 
-Release 1.2 is the commit that added this subsection. Its
+Release 1.2 is commit b9eea71, which added this subsection. Its
 design, flow and sign-off configurations are those of commit 7e5cf90: the
 flow of release 1.1 with the SRAMs' clock buffers on taps chosen by
 arrival (`SRAM_TAPS = 1`) and the trim stage's setup mends by Vt, and the
