@@ -449,3 +449,4 @@ include checks/scan/scan.mk
 include checks/timing/timing.mk
 
 include flow/views.mk
+include eco/eco.mk
