@@ -38,6 +38,20 @@ gds  = "build/vr_lane/final/vr_lane.gds"
 lib  = { slow = "build/vr_lane/views/vr_lane_ss.lib", typical = "build/vr_lane/views/vr_lane_tt.lib", fast = "build/vr_lane/views/vr_lane_ff.lib" }
 
 # =============================================================================
+# Planted faults
+# =============================================================================
+
+# Both patch the copy that make eco1-sources writes. A count that saturates
+# early is seen only by the largest case, which the counts run sends.
+[[fault]]
+patch = "eco/faults/row_beats_off_by_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/row_beats_saturate.patch"
+fails = "bench:run/test=counts"
+
+# =============================================================================
 # ECO database and layout
 # =============================================================================
 
