@@ -119,3 +119,61 @@ Patch                       Runs that fail               First message
 
 The saturating copy passes every released run, because no released case
 has more than 512 row beats in a tile.
+
+6 Function sign-off
+===================
+
+``make eco1-sources`` followed by ``signoff run signoff/itapua_vr_eco1.toml
+--only lock,design,bench,coverage,mutants -j 3`` gives the results in the
+following table (SIGNOFF PARTIAL, since the layout checks were not run).
+
+==========  ================================================================
+Check       Result
+==========  ================================================================
+lock        Pass, the top's locked limits included
+design      Pass, 14 of 14 items
+bench       Pass, 12 runs; workload 8.00 crossings and 16.00 pixels a cycle,
+            3,537 cycles, as released
+coverage    Lines 100% (1,175 of 1,175), branches 99.3% (556 of 560)
+mutants     29 of 30 (96.7%) and 19 of 20 in control logic (95%)
+==========  ================================================================
+
+The two survivors are those of the released draw, in the lanes
+(``u_lane3`` reset stuck at 0 for ``x4_valid``, ``u_segment.hold`` stuck at
+1 for ``x5_left_clip``). The draw holds no mutant in the changed lines. Its
+two ``vr_collector`` mutants lie in unchanged logic and are caught. The
+planted faults of section 5 and six hand-made changes of the new lines
+stand in for it, and each fails the bench, as the following table gives.
+
+============================================  ==================================
+Change                                        Runs that fail
+============================================  ==================================
+Bit 14 of the count held at 0                 ``counts``
+Reset of the count removed                    ``reset_mid``, ``reset_min``
+Clear at the status beat removed              All 12
+Increment on every cycle without a row beat   All 12
+Bit 127 of the status beat set                All 12
+Increment on half 0 only (rows, not beats)    All 12
+============================================  ==================================
+
+The bench compares ``row_beats`` on the number of tiles in the following
+table.
+
+=====================  =====  ======================================
+Run                    Tiles  Note
+=====================  =====  ======================================
+``basic``              17     Interlock pairs sent one at a time
+``errors``             14
+``fullstop``           10
+``banks``              7      Three ``empty`` tiles, two with no row
+``order``              4
+``stalls``             9
+``random``             9
+``workload``           18
+``reset_mid``          15     One tile after a reset that cut a tile
+``reset_min``          63     Three after a reset that cut a tile
+``backlog``            3
+``counts``             8      16,384 row beats, then seven status
+                              beats held (four with a row of the next
+                              tile behind)
+=====================  =====  ======================================
