@@ -1,7 +1,7 @@
 ECO 1: row_beats compared on every tile, status beat stall run
 
 diff --git a/tb/itapua_vr_tb.sv b/tb/itapua_vr_tb.sv
-index 3878208e78accc29c7bd67e6faaa264442fb752b..5d8dc7e14ac8e843199dd807e81da1e242617df9 100644
+index 3878208e78accc29c7bd67e6faaa264442fb752b..94e2f3c54e7213778d94261184c1342cb310a60e 100644
 --- a/tb/itapua_vr_tb.sv
 +++ b/tb/itapua_vr_tb.sv
 @@ -5,6 +5,10 @@
@@ -61,7 +61,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..5d8dc7e14ac8e843199dd807e81da1e2
        if (edge_limit > edges || (!tile.status[8] && edge_limit != edges)) begin
          $display("ERROR case %s tile %0d: edge limit %0d does not fit %0d edges with flag 8 %b",
                   name, index, edge_limit, edges, tile.status[8]);
-@@ -351,6 +363,25 @@ module itapua_vr_tb;
+@@ -351,6 +363,27 @@ module itapua_vr_tb;
    longint unsigned last_status = 0;
    longint unsigned first_input = 0;
    bit              input_seen  = 1'b0;
@@ -74,6 +74,8 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..5d8dc7e14ac8e843199dd807e81da1e2
 +  int              cut_rows    = 0;
 +  bit              after_reset = 1'b0;
 +  int unsigned     cut_tiles   = 0;
++  int              peak_rows   = 0;
++  bit              reset_moved = 1'b0;
 +
 +  // Status beat stall
 +  bit              stall_status   = 1'b0;
@@ -87,7 +89,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..5d8dc7e14ac8e843199dd807e81da1e2
  
    function automatic string beat_name(input logic [13:0] key);
      return $sformatf("row %0d order %0d half %0d", key[12:8], key[7:0], key[13]);
-@@ -377,6 +408,7 @@ module itapua_vr_tb;
+@@ -377,6 +410,7 @@ module itapua_vr_tb;
      half_open   = 1'b0;
      first_pixel = 0;
      last_pixel  = 0;
@@ -95,7 +97,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..5d8dc7e14ac8e843199dd807e81da1e2
    endfunction
  
    function automatic void clear_scoreboard();
-@@ -440,6 +472,21 @@ module itapua_vr_tb;
+@@ -440,6 +474,21 @@ module itapua_vr_tb;
      if (got_keys.size() == 1)
        first_pixel = cycle;
      last_pixel = cycle;
@@ -117,7 +119,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..5d8dc7e14ac8e843199dd807e81da1e2
    endfunction
  
    // Gap between the two rows of a timed pair
-@@ -547,6 +594,29 @@ module itapua_vr_tb;
+@@ -547,6 +596,31 @@ module itapua_vr_tb;
      if (tile.set_name == "opaque_pair" || tile.set_name == "clear_pair")
        check_pair(tile);
  
@@ -127,16 +129,18 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..5d8dc7e14ac8e843199dd807e81da1e2
 +                       tile_name(tile), data[127:112], tile_rows, tile.count));
 +    compared++;
 +
-+    // The blender still counts the rows of a tile that a reset cut, so it
-+    // must find row_beats short by exactly those
-+    if (after_reset) begin
-+      if (stream_rows != int'(data[127:112]) + cut_rows)
-+        report($sformatf("%s: first tile after a reset, blender counted %0d row beats, row_beats %0d and %0d cut",
-+                         tile_name(tile), stream_rows, data[127:112], cut_rows));
-+      if (cut_rows != 0)
-+        cut_tiles++;
-+      after_reset = 1'b0;
-+    end
++    // The blender cannot see a reset, so it applies one rule at every status
++    // beat: the row beats before the last row_beats of them belong to a tile
++    // that a reset cut, and there are none unless a reset came since the
++    // previous status beat
++    if (stream_rows - int'(data[127:112]) != (after_reset ? cut_rows : 0))
++      report($sformatf("%s: blender counted %0d row beats since the last status beat, row_beats %0d, %0d cut by a reset",
++                       tile_name(tile), stream_rows, data[127:112], after_reset ? cut_rows : 0));
++    if (after_reset && cut_rows != 0)
++      cut_tiles++;
++    after_reset = 1'b0;
++    if (stream_rows > peak_rows)
++      peak_rows = stream_rows;
 +
 +    if (held) begin
 +      held_status++;
@@ -147,7 +151,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..5d8dc7e14ac8e843199dd807e81da1e2
      result.set_name        = tile.set_name;
      result.crossings       = tile.crossings;
      result.pixel_beats     = got_keys.size();
-@@ -560,6 +630,8 @@ module itapua_vr_tb;
+@@ -560,6 +634,8 @@ module itapua_vr_tb;
      last_status = cycle;
  
      clear_tile();
@@ -156,7 +160,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..5d8dc7e14ac8e843199dd807e81da1e2
    endfunction
  
    always @(posedge clk) begin
-@@ -575,7 +647,21 @@ module itapua_vr_tb;
+@@ -575,7 +651,23 @@ module itapua_vr_tb;
          report($sformatf("status bit without tlast, tuser %h data %h", m_axis_tuser, m_axis_tdata));
        else
          take_pixel_beat(m_axis_tdata, m_axis_tuser);
@@ -166,6 +170,8 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..5d8dc7e14ac8e843199dd807e81da1e2
 +
 +    if (m_axis_tvalid && m_axis_tready)
 +      stream_rows = m_axis_tlast ? 0 : stream_rows + 1;
++    if (!rst_n && m_axis_tvalid)
++      reset_moved = 1'b1;
 +
 +    // Status beat stall
 +    if (holding && stall_lead != 0)
@@ -178,7 +184,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..5d8dc7e14ac8e843199dd807e81da1e2
    end
  
    // ===========================================================================
-@@ -698,6 +784,8 @@ module itapua_vr_tb;
+@@ -698,6 +790,8 @@ module itapua_vr_tb;
      #(fall_time + low_cycles * period_ps * 0.001 - $realtime);
      if (!s_axis_tvalid)
        report("binner beat not valid when rst_n rises");
@@ -187,7 +193,92 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..5d8dc7e14ac8e843199dd807e81da1e2
      rst_n        = 1'b1;
      score        = 1'b1;
      check_stream = 1'b1;
-@@ -879,7 +967,7 @@ module itapua_vr_tb;
+@@ -777,6 +871,84 @@ module itapua_vr_tb;
+     wait_done();
+   endtask
+ 
++  // Reset while the output buffer is empty between two path-bands, after
++  // some row beats of the tile have left. No beat is withdrawn, so only the
++  // status beat rule shows the blender the cut. A gap that ends before the
++  // ports close moves a beat during the reset, so each new attempt passes
++  // over one more gap of four idle cycles.
++  task automatic reset_between_bands(input string traffic, input string next_case);
++    int quiet;
++    int skipped;
++    int left;
++
++    left = 0;
++    for (int attempt = 0; attempt < 4 && left == 0; attempt++) begin
++      ready_percent = 100;
++      gap_percent   = 0;
++      load_case(traffic);
++      quiet   = 0;
++      skipped = 0;
++      while (expected_tiles.size() != 0) begin
++        @(negedge clk);
++        if (m_axis_tvalid || tile_rows == 0 || tile_rows == expected_tiles[0].count)
++          quiet = 0;
++        else
++          quiet++;
++        if (quiet == 4 && skipped == attempt)
++          break;
++        if (quiet == 4)
++          skipped++;
++      end
++      if (expected_tiles.size() == 0) begin
++        report($sformatf("%s: no output gap inside a tile", traffic));
++        return;
++      end
++
++      #($urandom_range(period_ps / 2 - 20, 20) * 0.001);
++      reset_moved = 1'b0;
++      apply_reset($urandom_range(24, 8), 100, next_case, "");
++      if (!reset_moved)
++        left = cut_rows;
++      wait_done();
++    end
++    if (left == 0)
++      report("no reset between path-bands cut a tile without moving a beat");
++    $display("reset between path-bands, m_axis_tvalid low: %0d row beats of the cut tile had left", left);
++  endtask
++
++  // The largest tile's status beat waits at the port with rows of the next
++  // tile behind it, and a reset withdraws them all. The blender's count then
++  // holds a whole tile more than the next status beat's row_beats.
++  task automatic reset_at_held_status(input string next_case);
++    int whole;
++
++    ready_percent = 100;
++    gap_percent   = 0;
++    stall_status  = 1'b1;
++    load_case("largest");
++    load_case("basic");
++    while (!(holding && stall_lead == 0 && m_axis_tvalid && m_axis_tlast))
++      @(negedge clk);
++    stall_status = 1'b0;
++    stall_wait   = 100000;
++    repeat ($urandom_range(200, 50))
++      @(posedge clk);
++    whole = tile_rows;
++
++    random_offset();
++    apply_reset($urandom_range(24, 8), 100, next_case, "");
++    holding = 1'b0;
++    held    = 1'b0;
++    if (cut_rows != whole || whole != 16384)
++      report($sformatf("reset at a held status beat: %0d row beats cut, %0d of the tile received before it",
++                       cut_rows, whole));
++    wait_done();
++    if (peak_rows <= 16384)
++      report($sformatf("blender count reached %0d, a whole tile past 16,384 expected", peak_rows));
++    $display("reset at a held status beat: %0d row beats of the tile cut, blender count %0d at the next status beat",
++             cut_rows, peak_rows);
++  endtask
++
+   // Minimum reset in random traffic
+   task automatic reset_minimum(input string next_case);
+     ready_percent = 60;
+@@ -879,7 +1051,7 @@ module itapua_vr_tb;
      $display("test %s, seed %0d", test, seed);
  
      case (test)
@@ -196,7 +287,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..5d8dc7e14ac8e843199dd807e81da1e2
          gap_percent   = 0;
          ready_percent = 100;
        end
-@@ -915,6 +1003,7 @@ module itapua_vr_tb;
+@@ -915,6 +1087,7 @@ module itapua_vr_tb;
        "random":   apply_reset(12, ready_percent, "random_b", "");
        "workload": apply_reset(12, ready_percent, "workload", "");
        "backlog":  apply_reset(12, ready_percent, "backlog", "");
@@ -204,7 +295,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..5d8dc7e14ac8e843199dd807e81da1e2
        default:    apply_reset(12, ready_percent, "basic", "");
      endcase
      start_cycle = cycle;
-@@ -924,6 +1013,22 @@ module itapua_vr_tb;
+@@ -924,11 +1097,29 @@ module itapua_vr_tb;
      if (test == "basic")
        send_tiles_apart("interlock");
  
@@ -222,18 +313,26 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..5d8dc7e14ac8e843199dd807e81da1e2
 +        report($sformatf("%0d of %0d status beats held, %0d of them with a row of the next tile behind",
 +                         held_status, tiles, held_with_rows));
 +      $display("status beats held: %0d, with a row of the next tile behind: %0d", held_status, held_with_rows);
++      reset_at_held_status("largest");
 +    end
 +
      // reset runs
      if (test == "reset_mid") begin
        reset_when_stalled("random_b", "basic");
-@@ -945,6 +1050,9 @@ module itapua_vr_tb;
+       reset_in_transfer("random_a");
+       reset_when_stalled("workload", "rules");
++      reset_between_bands("workload", "basic");
+     end
+     if (test == "reset_min") begin
+       reset_minimum("fullstop");
+@@ -945,6 +1136,10 @@ module itapua_vr_tb;
      // nothing may follow the last tile
      repeat (200)
        @(posedge clk);
 +    if (test == "reset_mid" && cut_tiles == 0)
 +      report("no reset of the run cut a tile");
-+    $display("row_beats compared on %0d tiles, %0d of them after a reset that cut a tile", compared, cut_tiles);
++    $display("row_beats compared on %0d tiles, %0d of them after a reset that cut a tile, blender count up to %0d",
++             compared, cut_tiles, peak_rows);
      $display("FIGURE cycles %0d", cycle - start_cycle);
      if (test == "workload")
        print_figures();

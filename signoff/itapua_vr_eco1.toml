@@ -41,14 +41,20 @@ lib  = { slow = "build/vr_lane/views/vr_lane_ss.lib", typical = "build/vr_lane/v
 # Planted faults
 # =============================================================================
 
-# Both patch the copy that make eco1-sources writes. A count that saturates
-# early is seen only by the largest case, which the counts run sends.
+# Each patches the copy that make eco1-sources writes. A count that
+# saturates early is seen only by the largest case, which the counts run
+# sends. A count kept through a reset is judged in the counts run, whose
+# reset withdraws a held status beat with rows of the next tile behind it.
 [[fault]]
 patch = "eco/faults/row_beats_off_by_one.patch"
 fails = "bench"
 
 [[fault]]
 patch = "eco/faults/row_beats_saturate.patch"
+fails = "bench:run/test=counts"
+
+[[fault]]
+patch = "eco/faults/row_beats_no_reset.patch"
 fails = "bench:run/test=counts"
 
 # =============================================================================
