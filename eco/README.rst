@@ -16,7 +16,12 @@ The frozen sources stay as released. The change is held here as patches
 against them, which ``make eco1-sources`` applies to a copy in
 ``build/eco1/src``. The copy is signed off with
 ``signoff/itapua_vr_eco1.toml``, whose design description
-``designs/itapua_vr_eco1.json`` names the copied files.
+``designs/itapua_vr_eco1.json`` names the copied files. The layout is to be
+made by a script on the released top's final database (section 7).
+
+The plan was reviewed by reviewers who had no part in it. Their four
+findings (E1 to E4 in section 5 of the patched design review) are fixed in
+the patched documents and, for E2 and E3, in two new bench cases.
 
 2 Patches
 =========
@@ -33,13 +38,14 @@ Patch                  Content
                        status beat's bits [127:112]
 ``02-doc.patch``       Specification (section 2.3 and a new section 13),
                        interface, top pipeline, verification and design
-                       review (D6)
+                       review (section 5, E1 to E4)
 ``03-model.patch``     Reference model, its own checks and the case
                        generator with the ``largest`` case
 ``04-cases.patch``     Expected files regenerated with ``row_beats``, and the
                        ``largest`` case
 ``05-bench.patch``     The testbench's ``row_beats`` checks, the blender's
-                       hold input and the ``counts`` run
+                       status beat rule, the blender's hold input, the
+                       ``counts`` run and the two reset cases of the review
 =====================  ======================================================
 
 ``04-cases.patch`` is the output of the patched generator. On the copy,
@@ -95,15 +101,23 @@ Largest count, 16,384       256 paths of 32 rows; the 15-bit count reaches      
 Reset in mid-tile           The reset clears the count with the buffer, queue   ``reset_mid``,
                             and port registers; the cut tile has no status      ``reset_min``
                             beat, and the next one counts only its own rows
-Blender stall at the        The count is written with the status beat into      ``counts``,
-status beat                 the buffer and cleared there; rows of the next      ``stalls``,
+Stall at the status beat    The count is written with the status beat into      ``counts``,
+                            the buffer and cleared there; rows of the next      ``stalls``,
                             tile are counted afresh behind it                   ``order``
+Reset between path-bands    ``m_axis_tvalid`` is low and no beat is withdrawn,  ``reset_mid``
+                            so the blender finds the cut tile only by the
+                            status beat rule (review E2)
+Held status beat withdrawn  The whole tile stays in the blender's count, which  ``counts``
+                            reaches 32,768 with the next ``largest`` tile
+                            (review E3)
+Pulse below the minimum     Not exact, since a lane can pass a half-row of the  Not judged
+                            cut tile after the top leaves reset (review E4)
 ==========================  ==================================================  ================
 
 5 Planted faults
 ================
 
-Two patches in ``faults/`` damage the copy in ``build/eco1/src``, and
+Three patches in ``faults/`` damage the copy in ``build/eco1/src``, and
 ``signoff run signoff/itapua_vr_eco1.toml --only faults -j 3`` must find
 each caught by the bench. Their failures are given in the following table.
 
@@ -115,17 +129,38 @@ Patch                       Runs that fail               First message
 ``row_beats_saturate``      ``counts`` only              ``largest tile 0: row_beats 16383,
                                                          16384 row beats received, model
                                                          16384``
+``row_beats_no_reset``      ``reset_mid``,               ``largest tile 0: row_beats 16386,
+                            ``reset_min``, ``counts``    16384 row beats received, model
+                                                         16384`` (in ``counts``)
 ==========================  ===========================  ====================================
 
 The saturating copy passes every released run, because no released case
-has more than 512 row beats in a tile.
+has more than 512 row beats in a tile. The copy that keeps its count
+through a reset is judged by the ``counts`` item, which fails only because
+of the new reset at a held status beat. One row of ``basic`` (two row beats) had
+been written behind the withdrawn status beat, so the next status beat
+reads 16,386.
+
+::
+
+    ERROR cycle 53974: largest tile 0: row_beats 16386, 16384 row beats received, model 16384
+    ERROR cycle 53974: largest tile 0: blender counted 32768 row beats since the last status beat, row_beats 16386, 16384 cut by a reset
+
+In ``reset_mid`` the same copy fails at every reset, the new one between
+path-bands included.
+
+::
+
+    ERROR cycle 5167: basic tile 0: row_beats 193, 128 row beats received, model 128
+    ERROR cycle 5167: basic tile 0: blender counted 192 row beats since the last status beat, row_beats 193, 64 cut by a reset
 
 6 Function sign-off
 ===================
 
 ``make eco1-sources`` followed by ``signoff run signoff/itapua_vr_eco1.toml
---only lock,design,bench,coverage,mutants -j 3`` gives the results in the
-following table (SIGNOFF PARTIAL, since the layout checks were not run).
+--only lock,design,bench,coverage,faults -j 3`` gives the results in the
+following table (SIGNOFF PARTIAL, since the layout checks were not run). It
+took 92 s.
 
 ==========  ================================================================
 Check       Result
@@ -135,45 +170,70 @@ design      Pass, 14 of 14 items
 bench       Pass, 12 runs; workload 8.00 crossings and 16.00 pixels a cycle,
             3,537 cycles, as released
 coverage    Lines 100% (1,175 of 1,175), branches 99.3% (556 of 560)
-mutants     29 of 30 (96.7%) and 19 of 20 in control logic (95%)
+faults      Pass, 3 of 3 caught
 ==========  ================================================================
 
-The two survivors are those of the released draw, in the lanes
-(``u_lane3`` reset stuck at 0 for ``x4_valid``, ``u_segment.hold`` stuck at
-1 for ``x5_left_clip``). The draw holds no mutant in the changed lines. Its
-two ``vr_collector`` mutants lie in unchanged logic and are caught. The
-planted faults of section 5 and six hand-made changes of the new lines
-stand in for it, and each fails the bench, as the following table gives.
+Mutants were not run again. The RTL is the same as in the earlier run, so
+the draw is too, and the bench only adds checks and steps after the earlier
+ones. That run, with the bench before the review, caught 29 of 30 (96.7%)
+and 19 of 20 in control logic (95%). The two survivors are those of the
+released draw, in the lanes (``u_lane3`` reset stuck at 0 for
+``x4_valid``, ``u_segment.hold`` stuck at 1 for ``x5_left_clip``). The
+draw holds no mutant in the changed lines, and its two ``vr_collector``
+mutants lie in unchanged logic and are caught. The planted faults of
+section 5 and five hand-made changes of the new lines stand in for it. The
+changes were run with the bench before the review, and each failed it, as
+the following table gives. The sixth, the reset of the count removed, is
+now the planted fault ``row_beats_no_reset``.
 
 ============================================  ==================================
 Change                                        Runs that fail
 ============================================  ==================================
 Bit 14 of the count held at 0                 ``counts``
-Reset of the count removed                    ``reset_mid``, ``reset_min``
 Clear at the status beat removed              All 12
 Increment on every cycle without a row beat   All 12
 Bit 127 of the status beat set                All 12
 Increment on half 0 only (rows, not beats)    All 12
 ============================================  ==================================
 
-The bench compares ``row_beats`` on the number of tiles in the following
-table.
+The bench compares ``row_beats`` and applies the blender's status beat rule
+on the number of tiles in the following table, 182 in all. The largest
+count that the bench's blender saw at a status beat is given too.
 
-=====================  =====  ======================================
-Run                    Tiles  Note
-=====================  =====  ======================================
-``basic``              17     Interlock pairs sent one at a time
-``errors``             14
-``fullstop``           10
-``banks``              7      Three ``empty`` tiles, two with no row
-``order``              4
-``stalls``             9
-``random``             9
-``workload``           18
-``reset_mid``          15     One tile after a reset that cut a tile
-``reset_min``          63     Three after a reset that cut a tile
-``backlog``            3
-``counts``             8      16,384 row beats, then seven status
-                              beats held (four with a row of the next
-                              tile behind)
-=====================  =====  ======================================
+=====================  =====  ==========  ======================================
+Run                    Tiles  Count       Note
+=====================  =====  ==========  ======================================
+``basic``              17     198         Interlock pairs sent one at a time
+``errors``             14     512
+``fullstop``           10     128
+``banks``              7      160         Three ``empty`` tiles, two with no row
+``order``              4      16
+``stalls``             9      512
+``random``             9      296
+``workload``           18     256
+``reset_mid``          19     512         Two after a reset that cut a tile,
+                                          one of them with ``m_axis_tvalid``
+                                          low (64 row beats of the cut tile
+                                          had left)
+``reset_min``          63     512         Three after a reset that cut a tile
+``backlog``            3      94
+``counts``             9      32,768      16,384 row beats, then seven status
+                                          beats held (four with a row of the
+                                          next tile behind), then a held
+                                          status beat withdrawn by a reset
+=====================  =====  ==========  ======================================
+
+7 Physical ECO
+==============
+
+Section 13.4 of the patched specification gives the plan: a script on the
+released top's final database that inserts the synthesized new cells at
+``vr_collector`` without moving or removing any existing cell, puts the 15
+new flip-flops on an existing clock leaf and into a nearby scan chain,
+routes incrementally and repairs setup and hold at SS and FF, with leakage
+recovery and Vt trim on the new cells only. None of it has been run. The
+ECO database, its sign-off entries (``[files]``, ``[frozen]`` from the
+released database, equivalence with the patched RTL's synthesis, modes,
+port budgets, scan, crossings and the ECO's own targets) and the scan shift
+check on the longer chain do not exist yet, so gatesim, equiv, frozen,
+timing and every layout check of the ECO are unchecked.
