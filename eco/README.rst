@@ -19,8 +19,9 @@ against them, which ``make eco1-sources`` applies to a copy in
 ``designs/itapua_vr_eco1.json`` names the copied files. The layout is to be
 made by a script on the released top's final database (section 7).
 
-The plan was reviewed by reviewers who had no part in it. Their four
-findings (E1 to E4 in section 5 of the patched design review) are fixed in
+The plan was reviewed by one reviewer who had no part in it and was given
+only the requirements, the patched specification and the interface. The
+four findings (E1 to E4 in section 5 of the patched design review) are fixed in
 the patched documents and, for E2 and E3, in two new bench cases.
 
 2 Patches

@@ -59,6 +59,23 @@ The RTL is frozen (specification section 12). One change has been made
 under the freeze since the first pass: the broadcast registers have one copy
 for each column of lanes (design review D5).
 
+ECO 1, a late change on release 1.2, is in progress: the status beat's
+reserved bits [127:112] carry `row_beats`, the tile's row beats that left
+on `m_axis` before its status beat, so that the blender can tell a whole
+tile from one that a reset cut. The frozen sources stay as released. The
+RTL, document and test changes are patches in `eco/` (`eco/README.rst`)
+that `make eco1-sources` applies to a copy in `build/eco1/src`, and the
+patched specification gives the change, the counter in `vr_collector`
+(15 flip-flops), its plan and its design review (section 13, review
+entries E1 to E4). The function checks of the copy pass
+(`signoff run signoff/itapua_vr_eco1.toml --only lock,design,bench,coverage,faults`:
+12 bench runs with `row_beats` compared on every tile, workload 8.00
+crossings and 16.00 pixels a cycle, lines 100% and branches 99.3%, three
+planted faults caught). The mutant draw holds no mutant in the new lines.
+The ECO script on release 1.2's final top database, its layout sign-off
+with the `[frozen]` table and `make signoff` with the ECO have not been
+run, so `signoff/itapua_vr_eco1.toml` holds only the function checks.
+
 Targets against measured results are given below. Each figure names its run
 (records in `runs/`) and the commit it comes from.
 
@@ -108,6 +125,8 @@ Targets against measured results are given below. Each figure names its run
 | `signoff/` | Sign-off configurations and the locked limits |
 | `doc/` | Specification, interface, pipelines, verification, design review and the integration notes |
 | `checks/` | The project's own checks: four-state simulation, scan shift, Vt mix, combined drop, flat timing, clock tree report |
+| `eco/` | ECO 1: patches against the frozen sources, planted faults, and the copy's make fragment (`eco/README.rst`) |
+| `designs/` | Design descriptions for sign-off beyond `design.json` (the lane's, and ECO 1's patched copy) |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Tools
@@ -149,6 +168,7 @@ Other targets:
 | `make check-drop`, `flat-timing` | Combined drop of both levels, flat timing from the sign-off outputs (its four sessions, SS and FF in func and shift, side by side) |
 | `make DESIGN=itapua_vr hold-chains` | Report of the top's hold buffers: each chain with the worst hold path through it at FF on the sign-off parasitics, classed by start and end with the clock skew that the path sees (`build/checks_timing/hold/chains.txt`) |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases` |
+| `make eco1-sources` | ECO 1's patched copy of the sources in `build/eco1/src`, every patch of `eco/` applied exactly |
 
 `build/` holds every checkpoint. A stage is redone when the content of its
 inputs changes; the top follows the content of the lane's views, so a new
@@ -217,6 +237,10 @@ sign-off 38 min, flat timing 4 min; 4 h 20 min (15,616 s) in all.
   reset shorter than the minimum, and a hold of the left-clip register
   (`u_segment.hold` stuck at 1 for `x5_left_clip`), seen only from an
   all-zero start.
+- ECO 1 (status beat `row_beats`): the physical change on the final top
+  database (patched specification section 13.4) is not built, and
+  `signoff/itapua_vr_eco1.toml` has no layout checks, `[frozen]` table or
+  goals yet; `make signoff` does not run the ECO.
 - The top's release bars: `signoff run signoff/itapua_vr.toml --release`
   on release-4's outputs had not ended at this commit, so whether the top
   passes them is not yet recorded.
