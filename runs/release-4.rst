@@ -195,19 +195,21 @@ Release bars
 ``signoff run signoff/NAME.toml --release`` was run on this run's outputs
 after its sign-off runs, each level with its own ``--out`` in the run's
 build folder (lane: 2 jobs at ``nice`` 19 beside the top's flow, 4,400 s;
-top: 14 jobs, started when the top's sign-off had ended).
+top: 14 jobs, started when the top's sign-off had ended, 2,370 s).
 
 ::
 
     SIGNOFF PASS vr_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS itapua_vr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The lane's release run judges one item more than its sign-off run:
-``record``, 18 of 18 figures as ``runs/signoff.csv`` holds them. A first
+Each release run judges one item more than its sign-off run, ``record``:
+18 of 18 figures of the lane and 20 of 20 of the top as
+``runs/signoff.csv`` holds them. No item fails only under ``--release``. A first
 release run of the top, started beside the top's sign-off run at
 ``nice`` 19, ran out of machine memory while both ran and was stopped by
 the system after its power item (its ``oom_score_adj`` had been raised so
 that the sign-off run would be spared); it gave no verdict. The second
-had not ended when this record was written.
+ran alone and passed.
 
 Hold buffers
 ============

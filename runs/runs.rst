@@ -93,7 +93,7 @@ top-cts-3.
 SIGNOFF PASS on both levels (lane 27 items, top 29, lock and the outline
 goals included) with release-2's lane and top-route-10's top (final
 netlist and DEF byte for byte), every own check passed, and
-``signoff run --release`` run on both levels' outputs; see release-4.
+``signoff run --release`` passed on both levels' outputs; see release-4.
 Run release-3 (the same flow, commit 4e04148) ended with its machine
 before the top's trim stage and is not recorded.
 

@@ -21,7 +21,7 @@ run release-4 (`runs/release-4.rst`): one uninterrupted `make signoff`
 from a clean checkout of 7e5cf90, which took 4 h 20 min (15,616 s) on this
 machine. Both levels give SIGNOFF PASS in it, with the lock item judged
 and the outline goals of the limits passed, and every own check passes on
-its outputs. `signoff run --release` passes on the lane's outputs (28 items, `record` included); the top's release run is an open item until its verdict is recorded. The run reproduced
+its outputs. `signoff run --release` passes on both levels on its outputs (lane 28 items, top 30, `record` included). The run reproduced
 release-2's lane (its final database and views byte for byte) and
 top-route-10's top (its final netlist and DEF byte for byte).
 
@@ -241,9 +241,6 @@ sign-off 38 min, flat timing 4 min; 4 h 20 min (15,616 s) in all.
   database (patched specification section 13.4) is not built, and
   `signoff/itapua_vr_eco1.toml` has no layout checks, `[frozen]` table or
   goals yet; `make signoff` does not run the ECO.
-- The top's release bars: `signoff run signoff/itapua_vr.toml --release`
-  on release-4's outputs had not ended at this commit, so whether the top
-  passes them is not yet recorded.
 - Run time: `make signoff` took 4 h 20 min (15,616 s) in release-4 (release-2: 4 h
   30 min), within the 5 h asked for, with little margin for a slower
   machine. The lane's flow and the top's flow follow one another
@@ -263,17 +260,23 @@ design, flow and sign-off configurations are those of commit 7e5cf90: the
 flow of release 1.1 with the SRAMs' clock buffers on taps chosen by
 arrival (`SRAM_TAPS = 1`) and the trim stage's setup mends by Vt, and the
 limits with the outline goals. Its figures come from run release-4, one
-uninterrupted `make signoff` from a clean checkout of 7e5cf90 (4 h 20 min (15,616 s),
+uninterrupted `make signoff` from a clean checkout of 7e5cf90 (4 h 20 min, 15,616 s,
 `runs/release-4.rst`), in which both levels give SIGNOFF PASS with the
 lock item judged and the outline goals passed, and every own check passes.
 `runs/signoff.csv` is that run's record of both sign-off runs.
 
 The release bars were run on release-4's outputs, each level in a folder
-of its own (`signoff run signoff/NAME.toml --release`). The lane's gives
-SIGNOFF PASS, 28 items passed, one more than its sign-off run (`record`,
-18 of 18 figures as `runs/signoff.csv` holds them). The top's had not
-ended at this commit; a first attempt beside the top's sign-off run ran
-out of memory and was stopped by the system after its power item.
+of its own (`signoff run signoff/NAME.toml --release`), and both pass:
+
+| Level | Verdict of `--release` | Items beyond the sign-off run |
+|---|---|---|
+| vr_lane | SIGNOFF PASS, 28 items passed (frozen, macros, antenna, rebuilt, levels, faults not applicable) | `record`: 18 of 18 figures as `runs/signoff.csv` holds them |
+| itapua_vr | SIGNOFF PASS, 30 items passed (frozen, antenna, rebuilt, faults not applicable) | `record`: 20 of 20 figures as `runs/signoff.csv` holds them |
+
+No item fails only under `--release`. A first release run of the top,
+started beside the top's sign-off run, ran out of machine memory and was
+stopped by the system after its power item; the second, alone, took
+2,370 s.
 
 The release contains what release 1.1 contained, with the hold buffers
 down from 2,429 to 1,399, the power of each level and of the block in the
