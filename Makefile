@@ -394,7 +394,8 @@ signoff:
 	@! grep -q " FAIL " $(SUMMARY)
 
 SIGNOFF_STEP_NAMES := lane-flow lane-views lane-signoff top-flow top-signoff top-views xprop \
-  scan-lane scan-top vt-lane vt-top floorplan-lane floorplan-top clock-lane clock-top drop flat-timing
+  scan-lane scan-top vt-lane vt-top floorplan-lane floorplan-top clock-lane clock-top drop flat-timing \
+  model-arcs
 .PHONY: signoff-steps $(addprefix step-,$(SIGNOFF_STEP_NAMES))
 signoff-steps: $(addprefix step-,$(SIGNOFF_STEP_NAMES))
 
@@ -439,6 +440,8 @@ step-drop: step-lane-signoff step-top-signoff
 	@$(call step,drop,$(STEP_MAKE) check-drop)
 step-flat-timing: step-lane-signoff step-top-signoff
 	@$(call step,flat-timing,$(STEP_MAKE) flat-timing)
+step-model-arcs: step-lane-views step-top-views
+	@$(call step,model-arcs,$(STEP_MAKE) DESIGN=itapua_vr BUILD_DIR=build/itapua_vr model-arcs)
 
 # =============================================================================
 # Own checks

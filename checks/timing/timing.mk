@@ -180,3 +180,35 @@ hold-chains:
 	  > $(HOLD_DIR)/chains.log 2>&1 || { tail -n 5 $(HOLD_DIR)/chains.log; exit 2; }
 	@tail -n 2 $(HOLD_DIR)/chains.log
 	@sed -n '1,/^Total/p' $(HOLD_DIR)/chains.txt
+
+# =============================================================================
+# Arcs of the hand-off views
+# =============================================================================
+
+# model-arcs: a setup and a hold arc on every test and reset input of both
+# levels' Liberty views at SS, TT and FF, from the lane's views and the top's
+# views. A pin without a load in the level's final database is listed as
+# unread. A copy of each level's SS view without one pin's hold arcs must fail.
+MODEL_DIR := $(TIMING_DIR)/model_arcs
+
+# model_arcs LEVEL DATABASE VIEWS
+define model_arcs
+	@PORTS_DB=$(2) PORTS_OUT=$(MODEL_DIR)/$(1)_ports.txt \
+	  $(OPENROAD) -no_init -no_splash -exit $(TIMING_SCRIPTS)/port_loads.tcl \
+	  > $(MODEL_DIR)/$(1)_ports.log 2>&1 || { tail -n 5 $(MODEL_DIR)/$(1)_ports.log; exit 2; }
+	$(PYTHON3) $(TIMING_SCRIPTS)/model_arcs.py --ports $(MODEL_DIR)/$(1)_ports.txt \
+	  $(foreach corner,ss tt ff,$(3)/$(1)_$(corner).lib)
+	@if $(PYTHON3) $(TIMING_SCRIPTS)/model_arcs.py --ports $(MODEL_DIR)/$(1)_ports.txt \
+	     --damage $(MODEL_DIR)/$(1)_broken.lib $(3)/$(1)_ss.lib > $(MODEL_DIR)/$(1)_broken.txt 2>&1; then \
+	   cat $(MODEL_DIR)/$(1)_broken.txt; echo "arc check passed a damaged view of $(1)"; exit 1; \
+	 fi
+	@grep -h "damaged copy\|missing" $(MODEL_DIR)/$(1)_broken.txt
+	@echo "damaged view of $(1) failed the arc check, as it must"
+
+endef
+
+.PHONY: model-arcs
+model-arcs:
+	@rm -rf $(MODEL_DIR) && mkdir -p $(MODEL_DIR)
+	$(call model_arcs,vr_lane,build/vr_lane/final/vr_lane.odb,build/vr_lane/views)
+	$(call model_arcs,itapua_vr,build/itapua_vr/final/itapua_vr.odb,build/itapua_vr/views)

@@ -58,11 +58,18 @@ set sdc_file [open $model_sdc w]
 puts -nonewline $sdc_file $model_text
 close $sdc_file
 
-# Scan pins stay free, so that the model carries their arcs for both modes
+# Sign-off's func constraints, with the test pins freed and the reset's hold
+# check kept. The model then carries every setup and hold arc that sign-off
+# checks in func or shift: scan_in, scan_en and test_mode lose their case
+# analysis, and rst_n, asynchronous in func, keeps the hold arc that shift
+# checks. The flow's own exceptions are not read, since a false path leaves
+# its arc out of the model.
 set ::SIGNOFF_MODE     func
-set ::flow_test_free   1
+set ::flow_test_free   0
 set ::clock_tree_built $tree_built
 read_sdc $model_sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_path_exceptions -hold -from [get_ports rst_n]
 
 if {[llength [get_ports -quiet clk]] != 1 || [llength [all_clocks]] != 1} {
   error "abstract.tcl: $block_name needs exactly one clock on port clk"
