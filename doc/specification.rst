@@ -84,7 +84,7 @@ Bits       Field         Meaning
 [31:0]     tile_tag      Returned in the tile's status beat
 =========  ============  =================================================
 
-The path record holds these fields.
+The path record holds these fields. All other bits are reserved and ignored.
 
 =========  ============  =================================================
 Bits       Field         Meaning
