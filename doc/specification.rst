@@ -126,15 +126,15 @@ of half h. After the last row of a tile, one status beat is sent with
 
 ``m_axis_tuser`` is given in the following table.
 
-=========  ============  =================================================
+=========  ============  ========================================================
 Bits       Field         Meaning
-=========  ============  =================================================
+=========  ============  ========================================================
 [7:0]      order         Path order of the row, 0 in a status beat
 [12:8]     row           Row 0 to 31 of the tile, 0 in a status beat
-[13]       half          0 for pixels 0 to 15, 1 for pixels 16 to 31
+[13]       half          0 for pixels 0 to 15, 1 for 16 to 31, 0 in a status beat
 [14]       status        1 in the status beat, which also has tlast
 [15]       reserved      0
-=========  ============  =================================================
+=========  ============  ========================================================
 
 The status beat's data is given in the following table.
 
