@@ -168,7 +168,9 @@ Flag   Case                      Outcome
 =====  ========================  =============================================
 0      Reserved record kind      Beat dropped
 1      Duplicate path order      Later record and its edges dropped; this
-                                 also covers a 257th path
+                                 also covers a 257th path. The dropped
+                                 record's edge count is checked as for any
+                                 path, so a mismatch also sets flag 4
 2      Missing path order        An order below the highest loaded one has
                                  no record; it is skipped
 3      Edge store overflow       Edges past the 512th dropped, the path keeps
