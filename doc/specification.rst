@@ -191,7 +191,8 @@ Flag   Case                      Outcome
 An edge beat counts toward the current path's edge count even when it
 carries the pad half of an odd count. Extra edge beats past the count are
 dropped and set flag 4. A later configuration record within the same tile is
-dropped and sets flag 4.
+dropped and sets flag 4. A reserved record or a later configuration record
+leaves an open path open, and the edge beats after it still count toward it.
 
 3 Processing
 ============
