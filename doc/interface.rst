@@ -109,7 +109,8 @@ Port                Dir    Width   Description
 ``bc_winding``      in     1       Winding
 ``bc_credit``       out    1       One input FIFO entry freed
 ``out_valid``       out    1       Output transfer valid
-``out_data``        out    128     Row half, or end token flag in bit 0
+``out_data``        out    128     Row half h, pixel 16 h + i in bits
+                                   [8 i + 7 : 8 i], or end token flag in bit 0
 ``out_tag``         out    14      {half, row[4:0], order[7:0]}
 ``out_end``         out    1       End token of the tile
 ``out_credit``      in     1       One collector slot freed
@@ -144,6 +145,6 @@ overtake the status beat.
 3.3 Coverage flag
 -----------------
 
-``full`` and ``full_tile`` are valid in every cycle after reset. The top acts
-on ``full`` only while ``full_tile`` equals the number of the tile whose fetch
-is running.
+``full`` and ``full_tile`` are 0 after reset and valid in every cycle from
+then on. The top acts on ``full`` only while ``full_tile`` equals the number
+of the tile whose fetch is running.

@@ -63,8 +63,9 @@ OUT      28     2 slots of 256 bits              Half 0 on ``out_*``, half 1 one
 A row therefore leaves 28 cycles after its path-band end was at the ports,
 when neither its edges nor the output stall it. A tile end leaves as an end
 token 24 cycles after it was at the ports. A tile start sets the visibility
-to 255 in cycle 14, when it is popped from the queue. ``full`` and ``full_tile`` are registered one cycle
-after the visibility write (R7) that hides the last pixel.
+to 255 in cycle 14, when it is popped from the queue, and ``full_tile``
+shows the new tile from cycle 16. ``full`` and ``full_tile`` are registered
+one cycle after the visibility write (R7) that hides the last pixel.
 
 2 Stalls
 ========
