@@ -120,6 +120,13 @@ Port                Dir    Width   Description
 
 Fields of a ``bc_`` command that its kind does not use are don't-care.
 
+The lane is specified for the sequences that the top sends (section 3.2 of
+the specification). Each tile has a tile start, then path-bands of 1 to 24
+edges of one band, each followed by its path-band end, then a tile end.
+Path orders rise from one path to the next within a tile, and the
+path-bands of one path come in band order. At most four tiles are open at
+one time, each from its tile start to its end token.
+
 3.1 Broadcast credits
 ---------------------
 
