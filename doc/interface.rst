@@ -127,6 +127,9 @@ Path orders rise from one path to the next within a tile, and the
 path-bands of one path come in band order. At most four tiles are open at
 one time, each from its tile start to its end token.
 
+``bc_valid`` must be low at the first rising edge that samples ``rst_n``
+high. A command is taken from the next edge.
+
 3.1 Broadcast credits
 ---------------------
 
