@@ -84,7 +84,7 @@ Bits       Field         Meaning
 [31:0]     tile_tag      Returned in the tile's status beat
 =========  ============  =================================================
 
-The path record holds these fields.
+The path record holds these fields. All other bits are reserved and ignored.
 
 =========  ============  =================================================
 Bits       Field         Meaning
@@ -126,15 +126,15 @@ of half h. After the last row of a tile, one status beat is sent with
 
 ``m_axis_tuser`` is given in the following table.
 
-=========  ============  =================================================
+=========  ============  ========================================================
 Bits       Field         Meaning
-=========  ============  =================================================
+=========  ============  ========================================================
 [7:0]      order         Path order of the row, 0 in a status beat
 [12:8]     row           Row 0 to 31 of the tile, 0 in a status beat
-[13]       half          0 for pixels 0 to 15, 1 for pixels 16 to 31
+[13]       half          0 for pixels 0 to 15, 1 for 16 to 31, 0 in a status beat
 [14]       status        1 in the status beat, which also has tlast
 [15]       reserved      0
-=========  ============  =================================================
+=========  ============  ========================================================
 
 The status beat's data is given in the following table.
 
@@ -168,7 +168,9 @@ Flag   Case                      Outcome
 =====  ========================  =============================================
 0      Reserved record kind      Beat dropped
 1      Duplicate path order      Later record and its edges dropped; this
-                                 also covers a 257th path
+                                 also covers a 257th path. The dropped
+                                 record's edge count is checked as for any
+                                 path, so a mismatch also sets flag 4
 2      Missing path order        An order below the highest loaded one has
                                  no record; it is skipped
 3      Edge store overflow       Edges past the 512th dropped, the path keeps
@@ -189,7 +191,8 @@ Flag   Case                      Outcome
 An edge beat counts toward the current path's edge count even when it
 carries the pad half of an odd count. Extra edge beats past the count are
 dropped and set flag 4. A later configuration record within the same tile is
-dropped and sets flag 4.
+dropped and sets flag 4. A reserved record or a later configuration record
+leaves an open path open, and the edge beats after it still count toward it.
 
 3 Processing
 ============
