@@ -53,8 +53,11 @@ driven by the chains after scan insertion.
 2 Stream behaviour
 ==================
 
-``s_axis_tready`` is high while the load bank can take a beat. It falls after
-the last beat of a tile and rises again when the banks swap. The loader takes one beat a cycle.
+``s_axis_tready`` is high while the load bank can take a beat. It is still
+high at the edge after the loader takes a tile's ``tlast`` beat, so one beat
+of the next tile can be taken there, and low from then until the cycle after
+the banks swap. The loader takes one beat a cycle, in the cycle after its
+transfer or, for a beat that waited over a swap, in the cycle after the swap.
 
 ``m_axis_tvalid`` is high while the output buffer holds a beat. The beats of
 one tile leave in the order of section 3.6 of the specification, and the

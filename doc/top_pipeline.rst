@@ -143,9 +143,11 @@ four tiles are between their swap and their status beat. The fetch is idle
 once the tile end command has entered S0 and no edge or path read is in
 flight.
 
-``s_axis_tready`` is low from the cycle after the ``tlast`` beat is taken
-until the cycle after the swap. One beat of the next tile can arrive in
-that first cycle, and it waits in the beat register until the swap.
+``s_axis_tready`` is still high at the edge that ends the cycle in which
+the loader takes a tile's ``tlast`` beat, so one beat of the next tile can
+be taken there. It is low from then until the cycle after the swap. The
+loader takes a beat in the cycle after its transfer, or, if the beat waited
+in the beat register, in the cycle after the swap.
 
 At the swap the loaded tile receives the next tile number, its tag and flags
 move to the tile status table, and its path valid bits move to the resolve
