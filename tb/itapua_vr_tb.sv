@@ -18,6 +18,10 @@ module itapua_vr_tb;
   localparam int     OPAQUE_PAIR_GAP = 12;
   localparam int     CLEAR_PAIR_GAP  = 10;
 
+  // Sustained rates of the workload run
+  localparam real    CROSSING_RATE = 8.0;
+  localparam real    PIXEL_RATE    = 16.0;
+
   // ===========================================================================
   // Clock
   // ===========================================================================
@@ -184,8 +188,6 @@ module itapua_vr_tb;
     int              pixel_beats;
     logic [127:0]    status;
     logic [127:0]    expected_status;
-    longint unsigned first_pixel;
-    longint unsigned last_pixel;
     longint unsigned status_cycle;
     longint unsigned previous_cycle;
   } result_t;
@@ -346,8 +348,6 @@ module itapua_vr_tb;
   int              last_order  [0:31];
   logic            half_open   = 1'b0;
   logic [12:0]     half_key    = '0;
-  longint unsigned first_pixel = 0;
-  longint unsigned last_pixel  = 0;
   longint unsigned last_status = 0;
   longint unsigned first_input = 0;
   bit              input_seen  = 1'b0;
@@ -374,9 +374,7 @@ module itapua_vr_tb;
     got_keys.delete();
     for (int row = 0; row < 32; row++)
       last_order[row] = -1;
-    half_open   = 1'b0;
-    first_pixel = 0;
-    last_pixel  = 0;
+    half_open = 1'b0;
   endfunction
 
   function automatic void clear_scoreboard();
@@ -436,10 +434,6 @@ module itapua_vr_tb;
       got_cycle[key] = cycle;
       got_keys.push_back(int'(key));
     end
-
-    if (got_keys.size() == 1)
-      first_pixel = cycle;
-    last_pixel = cycle;
   endfunction
 
   // Gap between the two rows of a timed pair
@@ -552,8 +546,6 @@ module itapua_vr_tb;
     result.pixel_beats     = got_keys.size();
     result.status          = data;
     result.expected_status = tile.status[127:0];
-    result.first_pixel     = first_pixel;
-    result.last_pixel      = last_pixel;
     result.status_cycle    = cycle;
     result.previous_cycle  = results.size() != 0 ? last_status : first_input;
     results.push_back(result);
@@ -825,11 +817,38 @@ module itapua_vr_tb;
   // Throughput figures
   // ===========================================================================
 
+  // Sustained rate of a tile set: the crossings or pixels of every tile after
+  // the first, over the cycles from the first tile's status beat to the
+  // last one's, so that band and path turnarounds, status beats and gaps
+  // between tiles all count
+  function automatic real sustained_rate(input string set_name, input bit pixels);
+    int     first = -1;
+    int     last  = -1;
+    longint count = 0;
+
+    foreach (results[i]) begin
+      if (results[i].set_name != set_name)
+        continue;
+      if (first < 0) begin
+        first = i;
+      end else begin
+        if (last != i - 1)
+          report($sformatf("workload: the %s tiles are not sent back to back", set_name));
+        count = count + (pixels ? 16 * results[i].pixel_beats : results[i].crossings);
+      end
+      last = i;
+    end
+
+    if (last <= first) begin
+      report($sformatf("workload lacks two tiles of the %s set", set_name));
+      return 0.0;
+    end
+    return real'(count) / real'(results[last].status_cycle - results[first].status_cycle);
+  endfunction
+
   function automatic void print_figures();
-    longint crossings      = 0;
-    longint broadcast      = 0;
-    longint pixels         = 0;
-    longint pixel_cycles   = 0;
+    real    crossing_rate;
+    real    pixel_rate;
     longint tile_cycles    = 0;
     int     two_edge_tiles = 0;
 
@@ -840,26 +859,30 @@ module itapua_vr_tb;
                            i, results[i].status[79:64], results[i].expected_status[79:64]));
         if (results[i].status[95:80] == 16'h0 || results[i].status[95:80] == 16'hffff)
           report($sformatf("workload tile %0d: broadcast_cycles %0d out of range", i, results[i].status[95:80]));
-        crossings = crossings + longint'(results[i].crossings);
-        broadcast = broadcast + longint'(results[i].status[95:80]);
-      end
-      if (results[i].set_name == "pixels") begin
-        pixels       = pixels + 16 * results[i].pixel_beats;
-        pixel_cycles = pixel_cycles + results[i].last_pixel - results[i].first_pixel + 1;
       end
       if (results[i].set_name == "twoedge") begin
         tile_cycles = tile_cycles + results[i].status_cycle - results[i].previous_cycle;
         two_edge_tiles++;
       end
     end
+    if (ready_percent < 100 || gap_percent != 0 || burst_cycles != 0)
+      report("workload: sustained rates need a binner without gaps and a blender that is always ready");
 
-    if (broadcast == 0 || pixel_cycles == 0 || two_edge_tiles == 0) begin
-      report("workload lacks a tile of the crossings, pixels or twoedge set");
-      return;
-    end
-    $display("FIGURE crossings_per_cycle %0.2f", real'(crossings) / real'(broadcast));
-    $display("FIGURE pixels_per_cycle %0.2f", real'(pixels) / real'(pixel_cycles));
-    $display("FIGURE cycles_per_tile_two_edge %0.2f", real'(tile_cycles) / real'(two_edge_tiles));
+    crossing_rate = sustained_rate("crossings", 1'b0);
+    pixel_rate    = sustained_rate("pixels", 1'b1);
+    $display("FIGURE crossings_per_cycle %0.2f", crossing_rate);
+    $display("FIGURE pixels_per_cycle %0.2f", pixel_rate);
+    if (two_edge_tiles != 0)
+      $display("FIGURE cycles_per_tile_two_edge %0.2f", real'(tile_cycles) / real'(two_edge_tiles));
+    else
+      report("workload lacks a tile of the twoedge set");
+
+    if (crossing_rate < CROSSING_RATE)
+      report($sformatf("workload: %0.3f crossings a cycle sustained, the specification asks for %0.1f",
+                       crossing_rate, CROSSING_RATE));
+    if (pixel_rate < PIXEL_RATE)
+      report($sformatf("workload: %0.3f pixels a cycle sustained, the specification asks for %0.1f",
+                       pixel_rate, PIXEL_RATE));
   endfunction
 
   // ===========================================================================
