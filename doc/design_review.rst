@@ -126,7 +126,9 @@ The findings of both reviews are listed in the following table.
        collapses to about 1.
      - moderate
      - The crossing rate is defined on paths with 16 or more active edges
-       a band; below that the output bounds the rate.
+       a band; below that the output bounds the rate when rows are
+       visible, and the lane's accumulator banks when none is
+       (specification section 4).
      - ``workload`` (crossings_per_cycle and cycles_per_tile_two_edge)
    * - R13
      - A beat is lost at reset assertion when the binner counts a transfer

@@ -34,8 +34,8 @@ Input                         128-bit AXI4-Stream, one beat a cycle
 Output                        128-bit AXI4-Stream, 16 pixels a beat
 Tile capacity                 512 edges, 256 paths
 Active edges                  24 per band
-Crossing rate                 8 row crossings a cycle
-Output rate                   16 pixels a cycle
+Peak crossing rate            8 row crossings a cycle
+Peak output rate              16 pixels a cycle
 Position precision            1/256 pixel
 Area precision                1/65,536 pixel
 Coverage                      8 bits
@@ -371,18 +371,59 @@ tile, and every beat of the next tile follows it.
 4 Throughput and latency
 ========================
 
-The broadcast sends one edge a cycle while every lane has a free input FIFO
-entry. A crossing of width up to ``PIXELS_PER_CROSSING`` takes one lane
-cycle, so the eight lanes compute eight row crossings a cycle.
+Within a path-band the broadcast sends one edge a cycle while every lane has
+a free input FIFO entry. A crossing of width up to ``PIXELS_PER_CROSSING``
+takes one lane cycle, so the eight lanes compute eight row crossings in each
+cycle that broadcasts an edge. The output stage sends one beat a cycle while
+the blender is ready.
+
+The sustained rates are lower, because the fetch and the collector spend
+cycles that carry neither an edge nor a pixel beat. Each path-band end
+command takes one broadcast cycle, and the fetch turnarounds between paths
+and between tiles are given in the top pipeline document (section 3). A
+path of n edges a band that span the whole tile therefore takes 4n + 11
+broadcast cycles for 32n crossings, and each tile takes 8 more. At the
+limit of 24 active edges this is 7.18 crossings a cycle. On the output, the
+collector takes each lane's end token in a cycle of its own and then the
+status beat, so a tile of b pixel beats takes b + 9 cycles.
 
 The crossing rate is measured on tiles whose edges span whole bands, whose
 crossings write at most four pixels, and whose paths have at least 16 active
-edges in every band. For paths with fewer edges the output bounds the rate,
-since a path-band yields up to 16 beats and the collector takes one beat a
-cycle.
+edges in every band. The pixel rate is measured on tiles whose rows are all
+visible. Both are counted over tiles sent back to back with the blender
+always ready, from the first tile's status beat to the last one's. The rates
+of the testbench's workload run (seed 1) are given in the following table.
+Neither meets its target.
 
-The output stage sends one beat a cycle while the blender is ready, so a
-tile whose rows are all visible leaves at 16 pixels a cycle.
+==================  ======  ========  ===========================================
+Rate                Target  Measured  Each tile
+==================  ======  ========  ===========================================
+Crossings a cycle   8.0     6.72      Three paths of 18 edges a band, 1,728
+                                      crossings in 257 cycles a tile
+Pixels a cycle      16.0    15.46     Four paths with every row visible, 256
+                                      beats in 265 cycles a tile
+==================  ======  ========  ===========================================
+
+With fewer edges a band, another unit sets the rate. When the rows are
+visible, the output does, since a path-band yields 16 beats and the
+collector takes one beat a cycle. A path of n edges a band then runs at n/2
+crossings a cycle up to 13 edges a band, and the fetch takes over from 14.
+When no row is visible, the lane does. A path-band end waits in stage S
+until resolve gives back the other accumulator bank (lane pipeline document,
+section 2), so a lane takes one path-band every 10 cycles. A path of n edges
+a band then runs at 0.8n crossings a cycle up to 7 edges a band, and the
+fetch takes over from 8. The rates for 1 to 4 edges a band, measured with
+the testbench on five back-to-back tiles of 32 paths whose edges span the
+whole tile, are given in the following table.
+
+=====  ============  ==============
+Edges  Rows visible  No row visible
+=====  ============  ==============
+1      0.50          0.80
+2      1.00          1.60
+3      1.49          2.39
+4      1.99          3.19
+=====  ============  ==============
 
 5 Ports and interfaces
 ======================

@@ -128,9 +128,12 @@ Last edge to next band, all edges carried        2
 Last edge to next band, first edge new           4
 Empty band                                       1
 Band 3 end command to first edge of next path    8
+Band 3 end command to first edge of next tile    16
 ===============================================  ======
 
-The next path record is fetched while the current path is walked.
+The next path record is fetched while the current path is walked. The last
+row applies when the next tile is already loaded, and its cycles include the
+tile end and tile start commands.
 
 4 Bank swap
 ===========
