@@ -252,6 +252,36 @@ reset, and none failed after it (Verilator, 300 seeds, and the 11 runs from
 30 seeds). None of the four is a fault of the design, and each was seen to
 fail on a planted fault once reset had acted.
 
+3.7 Workload rates
+------------------
+
+The ``workload`` run sends the ``workload`` case once after the power-on
+reset, with no gap in the input and the blender always ready. Its tiles
+form three sets (``set`` in the info file), and the tiles of each set follow
+one another. The run prints the figures given in the following table as
+``FIGURE`` lines.
+
+============================  ================================================
+Figure                        Computation
+============================  ================================================
+``crossings_per_cycle``       Model crossings of the ``crossings`` tiles after
+                              the first, over the cycles from the first
+                              tile's status beat to the last tile's
+``pixels_per_cycle``          16 pixels for each beat received in the
+                              ``pixels`` tiles after the first, over the
+                              cycles from the first tile's status beat to the
+                              last tile's
+``cycles_per_tile_two_edge``  Mean cycles from the status beat before each
+                              ``twoedge`` tile to its own
+============================  ================================================
+
+Every cycle in the window counts, including path-band end commands, fetch
+turnarounds, end tokens, status beats and any idle cycle between tiles, so
+the first two are sustained rates. The run fails when the tiles of a set
+are not consecutive, when the input has gaps or the blender is not always
+ready, and when a rate is below its target in section 4 of the
+specification.
+
 4 Checks beyond sign-off
 ========================
 
