@@ -817,10 +817,9 @@ module itapua_vr_tb;
   // Throughput figures
   // ===========================================================================
 
-  // Sustained rate of a tile set: the crossings or pixels of every tile after
-  // the first, over the cycles from the first tile's status beat to the
-  // last one's, so that band and path turnarounds, status beats and gaps
-  // between tiles all count
+  // Sustained rate of a tile set. The tiles after the first are counted over
+  // the cycles from the first tile's status beat to the last one's, which
+  // include turnarounds, status beats and gaps between tiles.
   function automatic real sustained_rate(input string set_name, input bit pixels);
     int     first = -1;
     int     last  = -1;
