@@ -34,8 +34,8 @@ Input                         128-bit AXI4-Stream, one beat a cycle
 Output                        128-bit AXI4-Stream, 16 pixels a beat
 Tile capacity                 512 edges, 256 paths
 Active edges                  24 per band
-Peak crossing rate            8 row crossings a cycle
-Peak output rate              16 pixels a cycle
+Crossing rate                 8 row crossings a cycle (section 4)
+Output rate                   16 pixels a cycle (section 4)
 Position precision            1/256 pixel
 Area precision                1/65,536 pixel
 Coverage                      8 bits
@@ -393,7 +393,7 @@ edges in every band. The pixel rate is measured on tiles whose rows are all
 visible. Both are counted over tiles sent back to back with the blender
 always ready, from the first tile's status beat to the last one's. The rates
 of the testbench's workload run (seed 1) are given in the following table.
-Neither meets its target.
+Neither meets its target, so both are open items of the block.
 
 ==================  ======  ========  ===========================================
 Rate                Target  Measured  Each tile

@@ -278,9 +278,10 @@ Figure                        Computation
 Every cycle in the window counts, including path-band end commands, fetch
 turnarounds, end tokens, status beats and any idle cycle between tiles, so
 the first two are sustained rates. The run fails when the tiles of a set
-are not consecutive, when the input has gaps or the blender is not always
-ready, and when a rate is below its target in section 4 of the
-specification.
+are not consecutive, or when the input has gaps or the blender is not
+always ready. Sign-off's goals judge the two rates against their targets in
+section 4 of the specification, so a rate below its target fails sign-off,
+while the run still gives its activity to the power check.
 
 4 Checks beyond sign-off
 ========================

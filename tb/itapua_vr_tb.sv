@@ -18,10 +18,6 @@ module itapua_vr_tb;
   localparam int     OPAQUE_PAIR_GAP = 12;
   localparam int     CLEAR_PAIR_GAP  = 10;
 
-  // Sustained rates of the workload run
-  localparam real    CROSSING_RATE = 8.0;
-  localparam real    PIXEL_RATE    = 16.0;
-
   // ===========================================================================
   // Clock
   // ===========================================================================
@@ -875,13 +871,6 @@ module itapua_vr_tb;
       $display("FIGURE cycles_per_tile_two_edge %0.2f", real'(tile_cycles) / real'(two_edge_tiles));
     else
       report("workload lacks a tile of the twoedge set");
-
-    if (crossing_rate < CROSSING_RATE)
-      report($sformatf("workload: %0.3f crossings a cycle sustained, the specification asks for %0.1f",
-                       crossing_rate, CROSSING_RATE));
-    if (pixel_rate < PIXEL_RATE)
-      report($sformatf("workload: %0.3f pixels a cycle sustained, the specification asks for %0.1f",
-                       pixel_rate, PIXEL_RATE));
   endfunction
 
   // ===========================================================================
