@@ -336,7 +336,10 @@ ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout
 	@echo "ci: 2 passed, 0 failed"
 
+# The ECO copy is made first, so that a patch that no longer applies to the
+# frozen files fails here
 ci-function:
+	$(MAKE) --no-print-directory eco1-sources
 	signoff run signoff/itapua_vr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/ci_itapua_vr
 	signoff run signoff/vr_lane.toml --only lock,design,bench,coverage -j 4 --out build/signoff/ci_vr_lane

@@ -1,7 +1,7 @@
 ECO 1: status beat field row_beats in the specification and interface
 
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index af23db2c8e5cfedf87c598c831160e1c88a24ebf..864db3e9581664f3355713e8b1823ea57c7fc3f2 100644
+index fac759bb4c800398afaceb5030167a1806aeb2b3..accd498ea5415a659d0c747f99d9e04c69139fcc 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
 @@ -14,7 +14,9 @@ plan. R14 to R17 come from a second reading of the plan. D1 onward are the
@@ -15,7 +15,7 @@ index af23db2c8e5cfedf87c598c831160e1c88a24ebf..864db3e9581664f3355713e8b1823ea5
  
  2 Findings of the plan reviews
  ==============================
-@@ -310,3 +312,70 @@ following table.
+@@ -312,3 +314,70 @@ following table.
       - Already so: the lane's SDC and sign-off count port budgets from the
         registers' mean clock arrival.
       - Flat timing across the hierarchy
@@ -87,10 +87,10 @@ index af23db2c8e5cfedf87c598c831160e1c88a24ebf..864db3e9581664f3355713e8b1823ea5
 +     - ``reset_min`` (resets of the minimum length); shorter pulses are
 +       not judged
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 231c5e8e56ad0bf290e14f84df0c85c305404fa9..ee837db1aa4961245535d00a20561c85b8905d9b 100644
+index 1f46c535eaf90e0239a769f59035b06c6455818d..b4b40466eb4e1f5db51c92a4a596ebbab5b09d65 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -58,7 +58,23 @@ the last beat of a tile and rises again when the banks swap. The loader takes on
+@@ -61,7 +61,23 @@ transfer or, for a beat that waited over a swap, in the cycle after the swap.
  
  ``m_axis_tvalid`` is high while the output buffer holds a beat. The beats of
  one tile leave in the order of section 3.6 of the specification, and the
@@ -115,7 +115,7 @@ index 231c5e8e56ad0bf290e14f84df0c85c305404fa9..ee837db1aa4961245535d00a20561c85
  
  Where requests meet, the outcomes are as follows.
  
-@@ -67,8 +83,9 @@ Case                                    Outcome
+@@ -70,8 +86,9 @@ Case                                    Outcome
  ======================================  ========================================
  Two path records with one order         The first is kept, flag 1
  A beat during reset                     Not accepted, ``s_axis_tready`` is low
@@ -128,7 +128,7 @@ index 231c5e8e56ad0bf290e14f84df0c85c305404fa9..ee837db1aa4961245535d00a20561c85
                                          lost, the input stalls once both banks
                                          are busy
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 1a8bf67515a96ccd76d364bd660c4cb73bed1ddc..bd3ff21ac2b1b56bf5f73a9b60b1a6dd5a4ba447 100644
+index bc400d7382eac0d349a7a9c2f24fd300417c7939..e5fd5a67f2819e05ab4e0bf8fb4bc4765c23e8d7 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -150,12 +150,21 @@ Bits       Field               Meaning
@@ -157,7 +157,7 @@ index 1a8bf67515a96ccd76d364bd660c4cb73bed1ddc..bd3ff21ac2b1b56bf5f73a9b60b1a6dd
  
  2.4 Status flags
  ----------------
-@@ -719,7 +728,8 @@ reason in the design review.
+@@ -764,7 +773,8 @@ reason in the design review.
  
  One change has been made under this rule: the broadcast registers are kept
  in one copy for each column of lanes (design review D5, from the flat
@@ -167,10 +167,10 @@ index 1a8bf67515a96ccd76d364bd660c4cb73bed1ddc..bd3ff21ac2b1b56bf5f73a9b60b1a6dd
  
  The first full pass was built on a lane of 112.320 x 136.080 um and a top
  of 484.704 x 324.000 um with a 47.52 um spine. The routed lane held 7,452
-@@ -742,3 +752,150 @@ Top    498.528 x 332.640       494.208 x 328.320       165,830.4     162,258.4
+@@ -788,3 +798,150 @@ Top    498.528 x 332.640       494.208 x 328.320       165,830.4     162,258.4
  The top's core holds the eight lanes and eight SRAMs (114,106.5 um2 of
- macros) and 8,418.1 um2 of its own cells: 75.6% of the core in sign-off's
- count (release-2).
+ macros) and 8,343.4 um2 of its own cells: 75.6% of the core in sign-off's
+ count (release-4; release-2 held 8,418.1 um2 of cells).
 +
 +13 ECO 1: row beats in the status beat
 +======================================
@@ -319,10 +319,10 @@ index 1a8bf67515a96ccd76d364bd660c4cb73bed1ddc..bd3ff21ac2b1b56bf5f73a9b60b1a6dd
 +chain file) shifts a pattern through every chain, the longer one included.
 +The hand-off views are then built from the ECO database.
 diff --git a/doc/top_pipeline.rst b/doc/top_pipeline.rst
-index 567afb245995228dd7a2d2c3dd6264fd38223b52..82e4ab75008b2378e455798bf94d5b171a755bfb 100644
+index 4db48fe66b33dc6a8def39e9b8fa6c6fa67b5eff..f7545cad3fd7b54e3afe7dbb355372898301b413 100644
 --- a/doc/top_pipeline.rst
 +++ b/doc/top_pipeline.rst
-@@ -229,9 +229,12 @@ Field                   Count
+@@ -234,9 +234,12 @@ Field                   Count
  ``tile_cycles``         Cycles from the cycle in which the tile start is on
                          ``bc_valid`` to the cycle in which the status beat is
                          taken into the buffer
@@ -337,7 +337,7 @@ index 567afb245995228dd7a2d2c3dd6264fd38223b52..82e4ab75008b2378e455798bf94d5b17
  7 Reset sequence
  ================
 diff --git a/doc/verification.rst b/doc/verification.rst
-index a7a27284c9a3b4d475991e4be4c8d7bbbe09cad5..a2a5e6352750c824da2f343d03790494c878171c 100644
+index 5ae588ddc2b35fa236d8228f68ef8b96ef581846..d28304a2f55b433b9c6643822a563c7fa7907e9c 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -47,8 +47,9 @@ Bits       Field
@@ -352,11 +352,11 @@ index a7a27284c9a3b4d475991e4be4c8d7bbbe09cad5..a2a5e6352750c824da2f343d03790494
  
  The generator leaves out any tile in which an active edge overflow would
  occur after the tile is fully covered, since flag 5 of such a tile depends on
-@@ -252,6 +253,58 @@ reset, and none failed after it (Verilator, 300 seeds, and the 11 runs from
- 30 seeds). None of the four is a fault of the design, and each was seen to
- fail on a planted fault once reset had acted.
+@@ -283,6 +284,58 @@ always ready. Sign-off's goals judge the two rates against their targets in
+ section 4 of the specification, so a rate below its target fails sign-off,
+ while the run still gives its activity to the power check.
  
-+3.7 Row beats
++3.8 Row beats
 +-------------
 +
 +Every status beat's ``row_beats`` (specification section 13) is compared

@@ -1,7 +1,7 @@
 ECO 1: row_beats compared on every tile, status beat stall run
 
 diff --git a/tb/itapua_vr_tb.sv b/tb/itapua_vr_tb.sv
-index 3878208e78accc29c7bd67e6faaa264442fb752b..94e2f3c54e7213778d94261184c1342cb310a60e 100644
+index 1fd7567eb509a1f1296db011aefe692836f2db5e..805a726c8cc6963f5e5b635dccc84059e64a3b3a 100644
 --- a/tb/itapua_vr_tb.sv
 +++ b/tb/itapua_vr_tb.sv
 @@ -5,6 +5,10 @@
@@ -31,7 +31,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..94e2f3c54e7213778d94261184c1342c
      .m_axis_tdata  (m_axis_tdata),
      .m_axis_tuser  (m_axis_tuser),
      .m_axis_tlast  (m_axis_tlast),
-@@ -219,12 +225,12 @@ module itapua_vr_tb;
+@@ -217,12 +223,12 @@ module itapua_vr_tb;
      int           word;
      int           fd;
  
@@ -48,7 +48,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..94e2f3c54e7213778d94261184c1342c
        errors = errors + 1;
        finish_run();
      end
-@@ -312,6 +318,12 @@ module itapua_vr_tb;
+@@ -310,6 +316,12 @@ module itapua_vr_tb;
          errors = errors + 1;
          finish_run();
        end
@@ -61,7 +61,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..94e2f3c54e7213778d94261184c1342c
        if (edge_limit > edges || (!tile.status[8] && edge_limit != edges)) begin
          $display("ERROR case %s tile %0d: edge limit %0d does not fit %0d edges with flag 8 %b",
                   name, index, edge_limit, edges, tile.status[8]);
-@@ -351,6 +363,27 @@ module itapua_vr_tb;
+@@ -347,6 +359,27 @@ module itapua_vr_tb;
    longint unsigned last_status = 0;
    longint unsigned first_input = 0;
    bit              input_seen  = 1'b0;
@@ -89,18 +89,18 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..94e2f3c54e7213778d94261184c1342c
  
    function automatic string beat_name(input logic [13:0] key);
      return $sformatf("row %0d order %0d half %0d", key[12:8], key[7:0], key[13]);
-@@ -377,6 +410,7 @@ module itapua_vr_tb;
-     half_open   = 1'b0;
-     first_pixel = 0;
-     last_pixel  = 0;
-+    tile_rows   = 0;
+@@ -371,6 +404,7 @@ module itapua_vr_tb;
+     for (int row = 0; row < 32; row++)
+       last_order[row] = -1;
+     half_open = 1'b0;
++    tile_rows = 0;
    endfunction
  
    function automatic void clear_scoreboard();
-@@ -440,6 +474,21 @@ module itapua_vr_tb;
-     if (got_keys.size() == 1)
-       first_pixel = cycle;
-     last_pixel = cycle;
+@@ -430,6 +464,21 @@ module itapua_vr_tb;
+       got_cycle[key] = cycle;
+       got_keys.push_back(int'(key));
+     end
 +
 +    tile_rows++;
 +    if (stall_status && tile_rows == expected_tiles[0].count)
@@ -119,7 +119,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..94e2f3c54e7213778d94261184c1342c
    endfunction
  
    // Gap between the two rows of a timed pair
-@@ -547,6 +596,31 @@ module itapua_vr_tb;
+@@ -537,6 +586,31 @@ module itapua_vr_tb;
      if (tile.set_name == "opaque_pair" || tile.set_name == "clear_pair")
        check_pair(tile);
  
@@ -151,7 +151,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..94e2f3c54e7213778d94261184c1342c
      result.set_name        = tile.set_name;
      result.crossings       = tile.crossings;
      result.pixel_beats     = got_keys.size();
-@@ -560,6 +634,8 @@ module itapua_vr_tb;
+@@ -548,6 +622,8 @@ module itapua_vr_tb;
      last_status = cycle;
  
      clear_tile();
@@ -160,7 +160,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..94e2f3c54e7213778d94261184c1342c
    endfunction
  
    always @(posedge clk) begin
-@@ -575,7 +651,23 @@ module itapua_vr_tb;
+@@ -563,7 +639,23 @@ module itapua_vr_tb;
          report($sformatf("status bit without tlast, tuser %h data %h", m_axis_tuser, m_axis_tdata));
        else
          take_pixel_beat(m_axis_tdata, m_axis_tuser);
@@ -184,7 +184,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..94e2f3c54e7213778d94261184c1342c
    end
  
    // ===========================================================================
-@@ -698,6 +790,8 @@ module itapua_vr_tb;
+@@ -686,6 +778,8 @@ module itapua_vr_tb;
      #(fall_time + low_cycles * period_ps * 0.001 - $realtime);
      if (!s_axis_tvalid)
        report("binner beat not valid when rst_n rises");
@@ -193,7 +193,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..94e2f3c54e7213778d94261184c1342c
      rst_n        = 1'b1;
      score        = 1'b1;
      check_stream = 1'b1;
-@@ -777,6 +871,84 @@ module itapua_vr_tb;
+@@ -765,6 +859,84 @@ module itapua_vr_tb;
      wait_done();
    endtask
  
@@ -278,7 +278,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..94e2f3c54e7213778d94261184c1342c
    // Minimum reset in random traffic
    task automatic reset_minimum(input string next_case);
      ready_percent = 60;
-@@ -879,7 +1051,7 @@ module itapua_vr_tb;
+@@ -890,7 +1062,7 @@ module itapua_vr_tb;
      $display("test %s, seed %0d", test, seed);
  
      case (test)
@@ -287,7 +287,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..94e2f3c54e7213778d94261184c1342c
          gap_percent   = 0;
          ready_percent = 100;
        end
-@@ -915,6 +1087,7 @@ module itapua_vr_tb;
+@@ -926,6 +1098,7 @@ module itapua_vr_tb;
        "random":   apply_reset(12, ready_percent, "random_b", "");
        "workload": apply_reset(12, ready_percent, "workload", "");
        "backlog":  apply_reset(12, ready_percent, "backlog", "");
@@ -295,7 +295,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..94e2f3c54e7213778d94261184c1342c
        default:    apply_reset(12, ready_percent, "basic", "");
      endcase
      start_cycle = cycle;
-@@ -924,11 +1097,29 @@ module itapua_vr_tb;
+@@ -935,11 +1108,29 @@ module itapua_vr_tb;
      if (test == "basic")
        send_tiles_apart("interlock");
  
@@ -325,7 +325,7 @@ index 3878208e78accc29c7bd67e6faaa264442fb752b..94e2f3c54e7213778d94261184c1342c
      end
      if (test == "reset_min") begin
        reset_minimum("fullstop");
-@@ -945,6 +1136,10 @@ module itapua_vr_tb;
+@@ -956,6 +1147,10 @@ module itapua_vr_tb;
      // nothing may follow the last tile
      repeat (200)
        @(posedge clk);
