@@ -227,13 +227,44 @@ corner, by at most 0.006 ps).
 - the top's GDS with the lanes merged,
 - its LEF abstract,
 - its Liberty at SS, TT and FF, each written in a session of its own from
-  the constraint file without its driving cell,
+  the constraint file without its driving cell (section 10.1),
 - the gate-level Verilog netlist,
 - SPEF at each corner,
 - the SDC of each mode.
 
 ``make DESIGN=itapua_vr lane-views`` builds the same for the lane into
 ``build/vr_lane/views``. The views are built, not committed.
+
+10.1 Arcs of the test and reset pins
+------------------------------------
+
+Each Liberty view is timed with the func constraints of its level, but with
+``scan_en`` and ``test_mode`` free and with the hold check of ``rst_n``
+kept. Every setup and hold check that sign-off makes on a pin in func or in
+shift is then an arc of the view. The mode that each of these pins' arcs
+come from is given in the following table.
+
+==============  ===========================================================
+Pin             Arcs
+==============  ===========================================================
+``scan_in``     Setup and hold to the first scan cell or lockup latch of
+                each chain, which shift times (func leaves them idle).
+``scan_en``     Setup and hold to every scan cell's select. Sign-off holds
+                the pin constant in both modes, so these arcs are the
+                integrator's only check of its switch between shift and
+                capture.
+``test_mode``   Setup and hold through the reset bypass (top only). Sign-off
+                holds it constant in both modes. The lane does not read its
+                ``test_mode`` pin, so the lane view has no arc on it.
+``rst_n``       Top: setup to the reset synchronizer (func, bounded to one
+                period) and through the bypass (shift), hold from shift,
+                since ``rst_n`` is asynchronous in func. Lane: setup and hold
+                to its boundary reset register, alike in both modes.
+``scan_out``    Clock to output, which shift times.
+==============  ===========================================================
+
+``make model-arcs`` checks that every view at each corner has a setup and a
+hold arc on each of these inputs.
 
 11 Misses
 =========
