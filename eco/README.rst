@@ -158,18 +158,18 @@ path-bands included.
 6 Function sign-off
 ===================
 
-``make eco1-sources`` followed by ``signoff run signoff/itapua_vr_eco1.toml
---only lock,design,bench,coverage,faults -j 3`` gives the results in the
-following table (SIGNOFF PARTIAL, since the layout checks were not run). It
-took 92 s.
+In a clean checkout of commit e84809e, ``make eco1-sources`` followed by
+``signoff run signoff/itapua_vr_eco1.toml --only
+lock,design,bench,coverage,faults -j 3`` gives the results in the
+following table (SIGNOFF PARTIAL, since the layout checks were not run).
 
 ==========  ================================================================
 Check       Result
 ==========  ================================================================
 lock        Pass, the top's locked limits included
 design      Pass, 14 of 14 items
-bench       Pass, 12 runs; workload 8.00 crossings and 16.00 pixels a cycle,
-            3,537 cycles, as released
+bench       Pass, 15 of 15 items; workload 6.72 crossings and 15.46 pixels
+            a cycle sustained, 3,537 cycles, as released
 coverage    Lines 100% (1,175 of 1,175), branches 99.3% (556 of 560)
 faults      Pass, 3 of 3 caught
 ==========  ================================================================

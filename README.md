@@ -16,73 +16,53 @@ east of the middle channel (run release-4, `make gds-image`).
 
 ## Status
 
-Release 1.2 is commit b9eea71 (see Release). Its figures come from
-run release-4 (`runs/release-4.rst`): one uninterrupted `make signoff`
-from a clean checkout of 7e5cf90, which took 4 h 20 min (15,616 s) on this
-machine. Both levels give SIGNOFF PASS in it, with the lock item judged
-and the outline goals of the limits passed, and every own check passes on
-its outputs. `signoff run --release` passes on both levels on its outputs (lane 28 items, top 30, `record` included). The run reproduced
-release-2's lane (its final database and views byte for byte) and
-top-route-10's top (its final netlist and DEF byte for byte).
+The block is laid out and signed off at both levels except for its two
+throughput targets, which the frozen RTL misses. The figures below come
+from run release-5 (`runs/release-5.rst`): one `make signoff` of commit
+e84809e with an empty build folder, whose layout is that of release 1.2
+(run release-4). Both levels' flows, sign-off runs and own checks are in it.
 
-The lane, `vr_lane`, is signed off after leakage recovery:
-`signoff run signoff/vr_lane.toml` gives SIGNOFF PASS, 27 items passed,
-with setup +10.1 ps at SS, hold +4.2 ps at FF and 56.0% utilization.
-Leakage recovery took its TT leakage from 18.49 to 12.97 uW and RVT from
-82.6% to 92.2% of its cells; the cells on its boundary paths keep their
-cells, so its views changed only in the last digits.
+The lane, `vr_lane`, gives SIGNOFF PASS: setup +10.1 ps at SS, hold
++4.2 ps at FF, 56.0% utilization, die 13,754.2 um2. The top, `itapua_vr`,
+gives SIGNOFF OPEN: every physical, timing and function item passes (setup
++4.4 ps at SS, hold +7.2 ps at FF in func and shift, port register skew
+41.8 ps, clock pin slew 53.1 ps, static drop 0.814%, DRC, routing and LVS
+clean), and the goals item fails on the two sustained rates of the
+workload run, which stand in `signoff/pending`:
 
-The top, `itapua_vr`, is signed off: `signoff run signoff/itapua_vr.toml`
-gives SIGNOFF PASS, 29 items passed (frozen, antenna, rebuilt, faults and record not applicable). Setup is +4.4 ps at SS and hold
-+7.2 ps at FF on sign-off's parasitics in func and shift; clock pin
-slew 53.1 ps at TT, port register skew 41.8 ps (limit 47.05
-ps); no pin over the slew, capacitance or fanout limits; DRC, routing and
-LVS clean; static drop 0.814% on the worse rail. Flat timing across the
-hierarchy passes (+10.1 ps setup at SS, +3.2 ps hold at FF
-between pins). The flow reaches it with twenty foot rows and strong
-drivers on the middle channel (`flow/itapua_vr/crossing.tcl`), scan
-chains reordered by clock arrival after the tree
-(`flow/itapua_vr/restitch.tcl`), the SRAMs' clock buffers on taps chosen
-by arrival (`SRAM_TAPS = 1`), and two stages after leakage recovery: a
-patch stage (`flow/scripts/patch.tcl`: late port registers' leaves fed
-earlier, hold repaired, the block routed again) and a trim stage
-(`flow/scripts/trim.tcl`: setup and hold misses mended by Vt, no wire
-moved).
+| Rate | Target | Sustained | Cause |
+|---|---|---|---|
+| Crossings | 8.0 a cycle | 6.72 | Each path-band end command takes a broadcast cycle, and 7 cycles pass between paths and 15 between tiles (specification section 4) |
+| Pixels | 16.0 a cycle | 15.46 | The collector spends a cycle on each lane's end token and one on the status beat, 9 cycles a tile |
 
-One target of the project's own is still missed: the top's hold buffers
-are 1,399 where hundreds are asked for (`signoff/pending`, row
-`itapua_vr_hold_buffers`). The hold-buffer report of release-4 classes
-them: 690 on the input ports' paths, 388 on scan inputs, 153 on other
-data inputs, 151 on paths into the SRAMs and 17 on lane outputs.
+The workload figures count every cycle from the first tile's status beat
+to the last one's. Within a path-band the broadcast does send one edge a
+cycle, and within a tile the output one beat a cycle.
 
-The RTL is frozen (specification section 12). One change has been made
-under the freeze since the first pass: the broadcast registers have one copy
-for each column of lanes (design review D5).
+The hand-off views of both levels carry a setup and a hold arc on every
+test and reset input (integration notes, section 10.1), which
+`make model-arcs` checks on each corner's Liberty.
 
-ECO 1, a late change on release 1.2, is in progress: the status beat's
-reserved bits [127:112] carry `row_beats`, the tile's row beats that left
-on `m_axis` before its status beat, so that the blender can tell a whole
-tile from one that a reset cut. The frozen sources stay as released. The
-RTL, document and test changes are patches in `eco/` (`eco/README.rst`)
-that `make eco1-sources` applies to a copy in `build/eco1/src`, and the
-patched specification gives the change, the counter in `vr_collector`
-(15 flip-flops), its plan and its design review (section 13, review
-entries E1 to E4). The function checks of the copy pass
-(`signoff run signoff/itapua_vr_eco1.toml --only lock,design,bench,coverage,faults`:
-12 bench runs with `row_beats` compared on every tile, workload 8.00
-crossings and 16.00 pixels a cycle, lines 100% and branches 99.3%, three
-planted faults caught). The mutant draw holds no mutant in the new lines.
-The ECO script on release 1.2's final top database, its layout sign-off
-with the `[frozen]` table and `make signoff` with the ECO have not been
-run, so `signoff/itapua_vr_eco1.toml` holds only the function checks.
+The top's hold buffers, 1,399 where the project's own target is hundreds,
+are the other open item (`signoff/pending`, row `itapua_vr_hold_buffers`).
+
+The RTL is frozen (specification section 12). ECO 1, the status beat's
+bits [127:112] carrying `row_beats`, is held as patches in `eco/` against
+the frozen files (`eco/README.rst`), which `make eco1-sources` applies to a
+copy in `build/eco1/src` and `make ci` makes first. In a clean checkout
+of e84809e the copy's function checks pass (`signoff run
+signoff/itapua_vr_eco1.toml --only lock,design,bench,coverage,faults`:
+15 bench items with `row_beats` compared on every tile, lines 100% and
+branches 99.3%, three planted faults caught). The ECO's layout is not
+built.
 
 Targets against measured results are given below. Each figure names its run
 (records in `runs/`) and the commit it comes from.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Crossing rate | 8.0 a cycle | 8.00 | bench workload, 3d22b67 | met |
-| Output rate | 16.0 pixels a cycle | 16.00 | bench workload, 3d22b67 | met |
+| Crossing rate | 8.0 a cycle | 6.72 sustained over back-to-back tiles (1,728 crossings in 257 cycles a tile); the fetch allows at most 7.18 at 24 edges a band (specification section 4) | bench workload, seed 1, bc8a19a | missed, pending `itapua_vr:goals:bench_crossings_per_cycle` |
+| Output rate | 16.0 pixels a cycle | 15.46 sustained over back-to-back tiles (256 beats in 265 cycles a tile: one cycle for each lane's end token and one for the status beat) | bench workload, seed 1, bc8a19a | missed, pending `itapua_vr:goals:bench_pixels_per_cycle` |
 | Bench runs | all pass | 14 of 14 items on each level | release-4, 7e5cf90 | met |
 | Lane mutants | 85% of the draw | 27 of 30 (90%), 19 of 20 (95%) | release-4, 7e5cf90 | met |
 | Top mutants | 85% of the draw | 29 of 30 (96.7%), 19 of 20 (95%), equivalent mutants left out; survivors: a lane reset stuck at 0, a hold stuck at 1 (see Open items) | release-4, 7e5cf90 | met |
@@ -138,7 +118,9 @@ Verilog, KLayout and Python 3, with OpenROAD-flow-scripts' ASAP7 platform in
 
 ## Commands
 
-The test command is `make ci`. It runs, side by side:
+The test command is `make ci`. It makes ECO 1's patched copy
+(`make eco1-sources`, which fails when a patch no longer applies exactly to
+the frozen files), and runs, side by side:
 
 - `signoff run` with `--only lock,design,bench,coverage,mutants` on the top
   and `--only lock,design,bench,coverage` on the lane,
@@ -159,12 +141,13 @@ Other targets:
 | `make DESIGN=itapua_vr` | The top from RTL to GDS, built on the routed lane's views, at 8 threads (detailed routing at 12), with the post-route repair stage (top-route-4: synthesis to placement 20 min, clock tree 8 min, global route stage 13 min) |
 | `make DESIGN=itapua_vr track-demand` | Horizontal track demand across vertical cuts of the spine on the placed top (`TRACK_DB=` for another database) |
 | `make DESIGN=itapua_vr eco` | Post-route repair of the top (`flow/scripts/eco.tcl`): extraction as sign-off extracts, split of clock leaf nets whose registers lie far apart, repair of slew, capacitance (both with a 10% margin), setup and hold, and the whole block routed again on its guides; `ECO_CLOCK=1` adds its clock steps (clock gates on earlier taps, delay ahead of early lanes, larger leaf buffers), which do not yet route well; `ECO_STAGE=` on the command line builds the final stage from the routed database without the stage |
-| `make DESIGN=... views` | Hand-off views of a level's final database in `build/DESIGN/views`: GDS (the top's with the lanes merged), LEF, Liberty and SPEF at SS, TT and FF (one corner a session, from the SDC without its driving cell), netlist, SDC of each mode (`flow/views.mk`); `make signoff` builds both levels' views |
+| `make DESIGN=... views` | Hand-off views of a level's final database in `build/DESIGN/views`: GDS (the top's with the lanes merged), LEF, Liberty and SPEF at SS, TT and FF (one corner a session, from the func SDC without its driving cell, with the test pins free and the reset's hold check kept, integration notes section 10.1), netlist, SDC of each mode (`flow/views.mk`); `make signoff` builds both levels' views |
 | `make DESIGN=... leakage` | Leakage recovery on the database that the final stage reads (`flow/scripts/leakage.tcl`, settings in `flow/leakage.mk`): Vt steps by slack at SS with setup and hold checked at SS and FF, drive steps with `LEAKAGE_RESIZE=1`; on the final path of both levels, and the lane keeps its boundary-path cells so that its views hold |
 | `make DESIGN=... gds-image` | Picture of the level's final GDS down to its cells, M1 to M5 (`flow/scripts/gds_image.py`) |
 | `make signoff` | Both levels to GDS, both sign-off runs and every own check, with a summary in `build/signoff/summary.txt` |
 | `make check-xprop`, `check-scan-lane`, `check-scan-top` | Four-state simulation, gate-level scan shift |
 | `make DESIGN=... check-vt`, `check-floorplan`, `clock-report` | Vt mix and leakage, floorplan and scan targets, clock tree report |
+| `make DESIGN=itapua_vr model-arcs` | Setup and hold arcs of `scan_in`, `scan_en`, `test_mode` and `rst_n` in both levels' Liberty views at SS, TT and FF (`checks/timing/model_arcs.py`), and a damaged copy of each level's slow view that must fail |
 | `make check-drop`, `flat-timing` | Combined drop of both levels, flat timing from the sign-off outputs (its four sessions, SS and FF in func and shift, side by side) |
 | `make DESIGN=itapua_vr hold-chains` | Report of the top's hold buffers: each chain with the worst hold path through it at FF on the sign-off parasitics, classed by start and end with the clock skew that the path sees (`build/checks_timing/hold/chains.txt`) |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases` |
@@ -184,72 +167,50 @@ sign-off 38 min, flat timing 4 min; 4 h 20 min (15,616 s) in all.
 
 ## Open items
 
+- Sustained rates (pending rows `itapua_vr:goals:bench_crossings_per_cycle`
+  and `itapua_vr:goals:bench_pixels_per_cycle`): 6.72 crossings and 15.46
+  pixels a cycle in the workload run against 8.0 and 16.0. The fetch's
+  path-band end commands and turnarounds and the collector's end tokens
+  and status beat take cycles that carry no edge or pixel beat. The RTL is
+  frozen, so neither is mended. With fewer edges a band the output or the
+  lane sets the rate (specification section 4).
 - Hold buffers (own pending row `itapua_vr_hold_buffers`): 1,399 in the
-  top's final netlist (release-4, as top-route-10; 2,429 in release-2),
-  where the target is hundreds. The
-  hold-buffer report (`make DESIGN=itapua_vr hold-chains`) classes them by
-  the worst path through each chain at FF: 690 on the input ports' paths
-  into the input stage, 388 on scan inputs and 153 on other data inputs
-  (30 to 110 ps of adverse skew), 151 on register-to-SRAM paths, 17 on lane
-  outputs. The input ports' paths launch at the reference register's clock
-  pin, where the timer gives no clock reconvergence credit, so about 17 ps
-  of trunk derate stays in each check beside 8 ps of uncertainty; the
-  input stage's leaves arrive about 26 ps after the reference register's
-  (`runs/top-route-10.rst`). Attempts: the scan chains reordered by clock
-  arrival (top-route-9, 3,153 to 2,429, kept); `HB*xp67` delay cells for
-  hold repair (1,454 cells on top-route-7's tree, setup -193.6 ps, not
-  kept); the SRAMs clocked 40 ps early by hand (5% fewer, not kept); the
-  SRAM clock buffers moved to taps chosen by arrival (top-cts-2, signed
-  off as top-route-10: 2,429 to 1,399, kept); the register tree's late
-  leaves moved the same way (one leaf qualified, not kept); the input
-  stage's leaf buffers moved to earlier taps (top-cts-3: one of four leaves
-  moved, 37 fewer buffers through global route, and the repeaters on its
-  new net delayed three other leaves by 50 ps; not kept). On the flow's
-  estimated wires the input stage's leaves are not late: their 26 ps
-  appear on the routed clock wires.
-- The full routes of the repair and patch stages move clock arrivals and
-  slack by some ps: on top-route-10 and release-4 the repair stage's route
-  left a setup miss of -4.2 ps and the patch stage's -1.3 ps, which the trim stage
-  mended by one logic cell's Vt (release-2: an SRAM input 1.9 ps short of
-  hold, mended by one clock buffer's Vt). Setup at SS ends at +4.4 ps.
-- Lane 6's registers arrive 46.7 ps after the top's registers' mean at SS
-  on release-4 (33.0 ps in release-2); sign-off's clock items pass.
-- Flat timing judges the paths between pins and reports port paths apart:
-  in the flat netlist the SDC refers the port budgets to a lane register
-  (verification document, section 4.5). Port paths read -12.8 ps at SS
-  there in release-2 and -15.0 ps in release-4; sign-off, which times
-  them on the top, meets every setup item (worst +4.3 and +4.4 ps).
-- The leakage stage keeps 25 ps of setup on the top because its
+  top's final netlist where the target is hundreds. The hold-buffer report
+  (`make DESIGN=itapua_vr hold-chains`) classes them by the worst path
+  through each chain at FF: 690 on the input ports' paths, 388 on scan
+  inputs, 153 on other data inputs, 151 on register-to-SRAM paths and 17
+  on lane outputs. The input ports' paths launch at the reference
+  register's clock pin, where the timer gives no clock reconvergence
+  credit, and the input stage's leaves arrive about 26 ps after it on the
+  routed clock wires. The attempts are in the run records (top-route-9,
+  top-cts-2, top-cts-3, top-route-10).
+- Flat timing judges the paths between pins and reports port paths apart,
+  since in the flat netlist the SDC refers the port budgets to a lane
+  register (verification document, section 4.5). Port paths read -15.0 ps
+  at SS there, while sign-off, which times them on the top, meets every
+  setup item.
+- The leakage stage keeps 25 ps of setup on the top, because its
   three-corner session refers the port budgets to another register than
-  sign-off's one-corner sessions (13.2 ps later at SS on top-route-7); the
-  reference itself is not yet made the same.
+  sign-off's one-corner sessions.
 - The lanes cannot be levelled with the top's registers at both corners by
   one delay chain: the lane's insertion scales 0.60 from SS to FF and the
-  register tree's about 0.52, so the chain leaves the lanes about 25 ps
-  early at SS and late at FF (specification section 10.3, design review F3).
-- Four lane mutants of the draw survive, none visible under legal input: two
-  lost resets of command valid bits (seen only after a one-cycle lane reset),
-  a redundant tile-start condition and an unreachable saturation term. The
-  shortened same-row interlock, which changes timing only, is caught by the
-  timed pairs of the `basic` run (section 3.5 of the verification document).
-  Two top mutants of the draw survive: a lost reset of one lane pipeline
-  valid bit (`u_lane3.reset` stuck at 0 for `x4_valid`), seen only after a
-  reset shorter than the minimum, and a hold of the left-clip register
-  (`u_segment.hold` stuck at 1 for `x5_left_clip`), seen only from an
-  all-zero start.
-- ECO 1 (status beat `row_beats`): the physical change on the final top
-  database (patched specification section 13.4) is not built, and
-  `signoff/itapua_vr_eco1.toml` has no layout checks, `[frozen]` table or
-  goals yet; `make signoff` does not run the ECO.
-- Run time: `make signoff` took 4 h 20 min (15,616 s) in release-4 (release-2: 4 h
-  30 min), within the 5 h asked for, with little margin for a slower
-  machine. The lane's flow and the top's flow follow one another
-  (3.6 h together): only the top's elaboration and synthesis, under a
-  minute, need no more of the lane than its ports, since the top's
-  floorplan reads the routed lane's abstract and its placement the routed
-  lane's Liberty. The lane's detailed route (48 min at 8 threads) and the
-  top's detailed route, repair stage and patch stage (37 min each at 12
-  threads) are the largest steps.
+  register tree's about 0.52 (specification section 10.3). Lane 6's
+  registers arrive 46.7 ps after the top registers' mean at SS, and
+  sign-off's clock items pass.
+- Surviving mutants, none visible under legal input. Lane: two lost resets
+  of command valid bits (seen only after a one-cycle lane reset), a
+  redundant tile-start condition and an unreachable saturation term. Top:
+  a lost reset of one lane pipeline valid bit (`u_lane3.reset` stuck at 0
+  for `x4_valid`), seen only after a reset shorter than the minimum, and a
+  hold of the left-clip register (`u_segment.hold` stuck at 1 for
+  `x5_left_clip`), seen only from an all-zero start.
+- ECO 1: its layout on the final top database (patched specification
+  section 13.4) is not built, and `signoff/itapua_vr_eco1.toml` holds only
+  the function checks.
+- Run time: `make signoff` took 4 h 20 min from a clean checkout in
+  release-4, within the 5 h asked for, with little margin. The lane's flow
+  and the top's flow follow one another, since the top's floorplan reads
+  the routed lane's abstract and its placement the routed lane's Liberty.
 
 ## Release
 
