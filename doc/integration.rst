@@ -266,6 +266,14 @@ Pin             Arcs
 ``make model-arcs`` checks that every view at each corner has a setup and a
 hold arc on each of these inputs.
 
+The top's ``scan_en`` setup arc is long, because neither sign-off mode nor
+the flow times ``scan_en`` for setup at the top, and the lane's own view
+gives its select tree 960 ps at SS. On the top's global-route database the
+slow view reads 4.15 to 4.66 ns, more than one shift cycle, so ``scan_en``
+must settle at least two shift cycles before a capture edge. The figure
+comes from estimated wires, since the top's final views have not been
+written with this script yet.
+
 11 Misses
 =========
 

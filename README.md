@@ -16,19 +16,26 @@ east of the middle channel (run release-4, `make gds-image`).
 
 ## Status
 
-The block is laid out and signed off at both levels except for its two
-throughput targets, which the frozen RTL misses. The figures below come
-from run release-5 (`runs/release-5.rst`): one `make signoff` of commit
-e84809e with an empty build folder, whose layout is that of release 1.2
-(run release-4). Both levels' flows, sign-off runs and own checks are in it.
+The block is laid out and signed off at both levels as release 1.2 (run
+release-4, commit 7e5cf90), except for its two throughput targets, which
+the frozen RTL misses. Since release 1.2 no RTL, constraint or flow stage
+has changed. What the runs judge and write has: the workload run gives
+sustained rates, the views carry the arcs of the test and reset pins, and
+ECO 1's patches apply to the frozen files as they stand.
 
-The lane, `vr_lane`, gives SIGNOFF PASS: setup +10.1 ps at SS, hold
-+4.2 ps at FF, 56.0% utilization, die 13,754.2 um2. The top, `itapua_vr`,
-gives SIGNOFF OPEN: every physical, timing and function item passes (setup
-+4.4 ps at SS, hold +7.2 ps at FF in func and shift, port register skew
-41.8 ps, clock pin slew 53.1 ps, static drop 0.814%, DRC, routing and LVS
-clean), and the goals item fails on the two sustained rates of the
-workload run, which stand in `signoff/pending`:
+Run release-5 (`runs/release-5.rst`), a `make signoff` of commit e84809e
+with an empty build folder on this machine, has so far re-run the lane:
+its flow, views, sign-off and own checks. The lane, `vr_lane`, gives
+SIGNOFF PASS, 27 items (setup +10.1 ps at SS, hold +4.2 ps at FF, 56.0%
+utilization, die 13,754.2 um2), every figure as in release-4 but the two
+rates. The top's flow, sign-off, views and own checks of release-5 have
+not run to their end, so the top's figures below are release-4's. In
+release-4 the top, `itapua_vr`, gave SIGNOFF PASS (setup +4.4 ps at SS,
+hold +7.2 ps at FF in func and shift, port register skew 41.8 ps, clock
+pin slew 53.1 ps, static drop 0.814%, DRC, routing and LVS clean). Its
+goals item now fails on the two sustained rates of the workload run
+(`signoff run signoff/itapua_vr.toml --only lock,design,bench,goals` at
+e84809e), which stand in `signoff/pending`:
 
 | Rate | Target | Sustained | Cause |
 |---|---|---|---|
@@ -39,9 +46,14 @@ The workload figures count every cycle from the first tile's status beat
 to the last one's. Within a path-band the broadcast does send one edge a
 cycle, and within a tile the output one beat a cycle.
 
-The hand-off views of both levels carry a setup and a hold arc on every
-test and reset input (integration notes, section 10.1), which
-`make model-arcs` checks on each corner's Liberty.
+The hand-off views carry a setup and a hold arc on every test and reset
+input (integration notes, section 10.1). `make model-arcs` checks them on
+each corner's Liberty. Its check (`checks/timing/model_arcs.py`) passes
+on the lane's three views of release-5, whose unread `test_mode` has no
+arc. The top's final views are not yet rebuilt. On the top's global-route
+database of release-5 the slow view of this script passes the check (35
+of 35 pins), and that of release 1.2's script fails it on 35 arcs (setup
+of `scan_in[31:0]`, `scan_en` and `test_mode`, hold of `rst_n`).
 
 The top's hold buffers, 1,399 where the project's own target is hundreds,
 are the other open item (`signoff/pending`, row `itapua_vr_hold_buffers`).
@@ -204,6 +216,13 @@ sign-off 38 min, flat timing 4 min; 4 h 20 min (15,616 s) in all.
   for `x4_valid`), seen only after a reset shorter than the minimum, and a
   hold of the left-clip register (`u_segment.hold` stuck at 1 for
   `x5_left_clip`), seen only from an all-zero start.
+- The top's `scan_en` is not timed for setup by the flow or by either
+  sign-off mode, which hold it constant. Its setup arc in the top's slow
+  view is 4.15 to 4.66 ns on the global-route database (integration notes,
+  section 10.1), more than one shift cycle.
+- Run release-5 has not yet built the top: its flow, sign-off, views, the
+  top's half of `make model-arcs`, flat timing and the top's own checks
+  are still to run at e84809e.
 - ECO 1: its layout on the final top database (patched specification
   section 13.4) is not built, and `signoff/itapua_vr_eco1.toml` holds only
   the function checks.
