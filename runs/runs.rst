@@ -33,6 +33,7 @@ release-2       both         sign-off     +4.3 (11)   0           +1.8       0  
 top-route-10    itapua_vr    sign-off     +4.4 (12)   0           +7.2       0       0      5aa14ad
 top-cts-3       itapua_vr    global rt.   +10.6 (13)  0           +12.1      0       n/a    c7486e8
 release-4       both         sign-off     +4.4 (14)   0           +7.2       0       0      7e5cf90
+release-5       vr_lane      sign-off     +10.1 (15)  0           +4.2       0       0      e84809e
 ==============  ===========  ===========  ==========  ==========  =========  ======  =====  =========
 
 (1) The placed slack of the netlist with the kit's adder cells, which was
@@ -96,6 +97,11 @@ netlist and DEF byte for byte), every own check passed, and
 ``signoff run --release`` passed on both levels' outputs; see release-4.
 Run release-3 (the same flow, commit 4e04148) ended with its machine
 before the top's trim stage and is not recorded.
+
+(15) ``make signoff`` with the workload's sustained rates and the views'
+test-pin arcs, on a machine about 1.5 times slower: the lane reproduced
+release-4 (SIGNOFF PASS, 27 items), the top was still being built when the
+record was written; see release-5.
 
 Areas: lane-route-1 has 7,394 um2 of cells (50.5% of the core) after
 routing. lane-place-1 has 7,066 um2 of cells in a 14,753 um2 core. The top's

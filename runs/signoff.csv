@@ -17,10 +17,10 @@ itapua_vr,setup_slack_ns,0.004385
 itapua_vr,synth_cells,53757
 itapua_vr,timed_endpoints,44663
 itapua_vr,wire_length_um,584712
-vr_lane,bench_crossings_per_cycle,8
+vr_lane,bench_crossings_per_cycle,6.72
 vr_lane,bench_cycles,3537
 vr_lane,bench_cycles_per_tile_two_edge,73
-vr_lane,bench_pixels_per_cycle,16
+vr_lane,bench_pixels_per_cycle,15.46
 vr_lane,cell_area_um2,7368.99
 vr_lane,core_area_um2,13252.2
 vr_lane,die_area_um2,13754.2

@@ -1,0 +1,135 @@
+=========================================================================
+release-5: make signoff with sustained rates and full view arcs
+=========================================================================
+
+.. image:: release-5.png
+
+``make signoff`` was started in the project's checkout at commit e84809e,
+on a new machine with an empty build folder and the locked limits beside
+the checkout, so that sign-off's lock item was judged. Against release-4
+it changes no RTL, constraint or flow stage. It changes what the runs
+judge and write:
+
+- the workload run gives its crossing and pixel rates as sustained rates
+  over back-to-back tiles, which sign-off's goals judge,
+- the views are timed with the func constraints, the test pins free and
+  the reset's hold check kept, so that they carry the arcs of the test and
+  reset pins, and the new step ``model-arcs`` checks them,
+- the documents hold the sustained rates and their bounds, and ECO 1's
+  patches are made again against the frozen files.
+
+The lane's flow was started by hand with the same flow files before the
+run (``make DESIGN=vr_lane final``, 6,853 s beside function runs of the
+bench), so the run's ``lane-flow`` step found it built. This machine runs
+the flows about 1.5 times slower than release-4's (the lane's synthesis
+62 s against 35 s, the top's detailed route 3,323 s against 2,191 s), and
+the top had not been built when this record was written. The picture is
+the lane's GDS as this run wrote it (``make DESIGN=vr_lane gds-image``).
+
+Steps
+=====
+
+``build/signoff/summary.txt`` when this record was written:
+
+::
+
+    lane-flow              pass      0 s
+    xprop                  pass     30 s
+    vt-lane                pass     44 s
+    lane-views             pass     85 s
+    scan-lane              pass    162 s
+    floorplan-lane         pass     93 s
+    lane-signoff           pass   1823 s  SIGNOFF PASS vr_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    clock-lane             pass    129 s
+
+The top's flow had finished detailed routing (3,323 s) and was in its
+post-route repair stage. Its sign-off, views, ``model-arcs``, flat timing,
+drop and the top's own checks had not run.
+
+Lane
+====
+
+The lane reproduced release-4: every figure that sign-off wrote to
+``runs/signoff.csv`` is release-4's but the two workload rates (6.72 and
+15.46 in place of 8 and 16). Sign-off of the lane: SIGNOFF PASS, 27 items
+passed, lock and goals included, with setup +10.1 ps at SS, hold +4.2 ps
+at FF, 7,369 um2 of cells, 12.796 mW at TT, mutants 27 of 30 (90%) and 19
+of 20 (95%). Its own checks:
+
+- Four-state simulation: XCHECK PASS on both levels, both damaged copies
+  failed.
+- Scan shift, gate level: 4 of 4 chains, the damaged netlist failed on
+  chains 0 to 2.
+- Vt mix: 92.2% RVT, 7.4% LVT, 0.5% SLVT.
+- Floorplan check on the routed database: every item passes, the damaged
+  copy failed.
+- Clock report on sign-off's parasitics: insertion 237.4 ps at SS, 141.6
+  ps at FF and 176.1 ps at TT, skew 33.3, 23.6 and 26.5 ps.
+
+Views
+=====
+
+The lane's slow view written by release 1.2's script (the flow's
+exceptions, test pins free) and by this run's are byte for byte the same
+Liberty. The lane's SDC has no false path on a test or reset pin, and its
+multicycle path on ``scan_en`` does not change the arc that
+``write_timing_model`` writes, so the top's flow reads the same lane
+views as in release-4. ``checks/timing/model_arcs.py`` on the lane's three
+views, with the port loads of the final database:
+
+::
+
+    build/vr_lane/views/vr_lane_ss.lib: 7 pins checked, 6 with both arcs, unread: test_mode
+    build/vr_lane/views/vr_lane_tt.lib: 7 pins checked, 6 with both arcs, unread: test_mode
+    build/vr_lane/views/vr_lane_ff.lib: 7 pins checked, 6 with both arcs, unread: test_mode
+    MODEL ARCS PASS
+
+Its damaged copy, the slow view without the hold arcs of ``rst_n``,
+failed (``missing rst_n (hold_rising)``).
+
+The top's final views were not yet written. Both scripts were run on the
+top's global-route database of this run (slow corner, estimated wires):
+
+======================  ================================  =====================
+Script                  ``model_arcs.py`` on the view      Session's WNS
+======================  ================================  =====================
+Release 1.2's           FAIL, 35 arcs missing: setup of   +29.5 ps
+                        ``scan_in[31:0]``, ``scan_en``
+                        and ``test_mode``, hold of
+                        ``rst_n``
+This run's              PASS, 35 of 35 pins                -5,084.6 ps
+======================  ================================  =====================
+
+The new session's negative slack is the top's ``scan_en`` tree, whose
+setup arc reads 4,152 to 4,664 ps. The flow false-paths its setup in func
+and both sign-off modes hold it constant, so no step has timed it. The
+lane's own ``scan_en`` arc is 884 to 960 ps. The arcs of the other pins,
+at SS: ``scan_in[0]`` setup -157 to -153 ps and hold 203 to 212 ps,
+``test_mode`` setup 342 to 364 ps and hold 142 to 157 ps, ``rst_n`` setup
+370 to 391 ps and hold 332 to 346 ps.
+
+Sustained rates
+===============
+
+The workload run at e84809e gives 6.72 crossings and 15.46 pixels a cycle
+(seed 1). ``signoff run signoff/itapua_vr.toml --only
+lock,design,bench,goals`` fails the two rate goals against the pending
+rows, and cannot judge the outline goals in a run without layout:
+
+::
+
+    fail bench_crossings_per_cycle: 6.72 (at least 8) [open: ...]
+    fail bench_pixels_per_cycle: 15.46 (at least 16) [open: ...]
+
+With the same bench, the top's function checks pass
+(``--only lock,design,bench,coverage,mutants``): 14 of 14 bench items,
+lines 100% (1,170 of 1,170), branches 99.28% (553 of 557), mutants 29 of
+30 and 19 of 20, the survivors of release-4.
+
+Not judged
+==========
+
+The top of this run: its flow had not ended, so its sign-off, views,
+``model-arcs``, flat timing, combined drop, scan shift, Vt mix, floorplan
+check and clock report were not run. The top's figures stay those of
+release-4.
