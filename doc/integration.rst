@@ -269,8 +269,10 @@ hold arc on each of these inputs.
 The top's ``scan_en`` setup arc is long, because neither sign-off mode nor
 the flow times ``scan_en`` for setup at the top, and the lane's own view
 gives its select tree 960 ps at SS. On the top's global-route database the
-slow view reads 4.15 to 4.66 ns, more than one shift cycle, so ``scan_en``
-must settle at least two shift cycles before a capture edge. The figure
+slow view reads 4.15 to 4.66 ns, more than one shift cycle, because the
+pin reaches the top's select pins through a chain of buffers in series
+(5.35 ns from the port to the last one). ``scan_en`` must therefore settle
+at least two shift cycles before a capture edge. The figure
 comes from estimated wires, since the top's final views have not been
 written with this script yet.
 

@@ -102,8 +102,25 @@ This run's              PASS, 35 of 35 pins                -5,084.6 ps
 
 The new session's negative slack is the top's ``scan_en`` tree, whose
 setup arc reads 4,152 to 4,664 ps. The flow false-paths its setup in func
-and both sign-off modes hold it constant, so no step has timed it. The
-lane's own ``scan_en`` arc is 884 to 960 ps. The arcs of the other pins,
+and both sign-off modes hold it constant, so no step has timed it. Its
+worst path runs from the port through two channel drivers, the input
+buffer and 33 placement repair buffers in series, each driving 28 to 55
+loads, and reaches the last select pins (``u_input.beat_data``) 5,347 ps
+after the port:
+
+::
+
+    Startpoint: scan_en (input port clocked by clk)
+    Endpoint: u_input.beat_data[52]$_DFFE_PP_
+         1   22.0   25.9   25.5 1079.1 ^ channel_launch_5/Y (BUFx12f_ASAP7_75t_R)
+        50   60.7  131.8   78.4 1240.9 ^ input135/Y (BUFx8_ASAP7_75t_R)
+        55   70.6  186.9  151.5 1392.3 ^ place14701/Y (BUFx6f_ASAP7_75t_R)
+    ...
+        55   65.4  174.1  141.6 6392.6 ^ place14613/Y (BUFx6f_ASAP7_75t_R)
+                  175.1    7.8 6400.3 ^ u_input.beat_data[52]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_R)
+
+The lane's own ``scan_en`` arc is 884 to 960 ps, since the lane's flow
+times its select tree over four cycles. The arcs of the other pins,
 at SS: ``scan_in[0]`` setup -157 to -153 ps and hold 203 to 212 ps,
 ``test_mode`` setup 342 to 364 ps and hold 142 to 157 ps, ``rst_n`` setup
 370 to 391 ps and hold 332 to 346 ps.
