@@ -42,9 +42,13 @@ Steps
     lane-signoff           pass   1823 s  SIGNOFF PASS vr_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     clock-lane             pass    129 s
 
-The top's flow had finished detailed routing (3,323 s) and was in its
-post-route repair stage. Its sign-off, views, ``model-arcs``, flat timing,
-drop and the top's own checks had not run.
+The top's flow had finished detailed routing (3,323 s), the post-route
+repair stage (3,287 s) and leakage recovery (580 s), and was routing its
+patch stage. Its sign-off, views, ``model-arcs``, flat timing, drop and
+the top's own checks had not run. The stages that ended match
+release-4's: 106 hold buffers in the repair stage, which left setup at
+-4.24 ps on its route as in release-4 (-4.2 ps), for the trim stage to
+mend.
 
 Lane
 ====
