@@ -268,13 +268,20 @@ hold arc on each of these inputs.
 
 The top's ``scan_en`` setup arc is long, because neither sign-off mode nor
 the flow times ``scan_en`` for setup at the top, and the lane's own view
-gives its select tree 960 ps at SS. On the top's global-route database the
-slow view reads 4.15 to 4.66 ns, more than one shift cycle, because the
-pin reaches the top's select pins through a chain of buffers in series
-(5.35 ns from the port to the last one). ``scan_en`` must therefore settle
-at least two shift cycles before a capture edge. The figure
-comes from estimated wires, since the top's final views have not been
-written with this script yet.
+gives its select tree 960 ps at SS. The top's views of run release-5
+read 4,454 to 4,937 ps at SS, 3,198 to 3,293 ps at TT and 2,415 to
+2,469 ps at FF, more than one 4.0 ns shift cycle at SS, because the pin
+reaches the top's select pins through a chain of placement buffers in
+series. ``scan_en`` must therefore settle at least two shift cycles before
+a capture edge. The other arcs of these views at SS, in ps:
+
+==============  ==================  ==================
+Pin             Setup               Hold
+==============  ==================  ==================
+``scan_in[0]``  -149.6 to -145.4    194.8 to 203.2
+``test_mode``   334.2 to 348.4      121.8 to 138.2
+``rst_n``       326.9 to 341.2      313.4 to 325.0
+==============  ==================  ==================
 
 11 Misses
 =========

@@ -5,7 +5,7 @@ release-5: make signoff with sustained rates and full view arcs
 .. image:: release-5.png
 
 ``make signoff`` was started in the project's checkout at commit e84809e,
-on a new machine with an empty build folder and the locked limits beside
+on a machine with an empty build folder and the locked limits beside
 the checkout, so that sign-off's lock item was judged. Against release-4
 it changes no RTL, constraint or flow stage. It changes what the runs
 judge and write:
@@ -20,16 +20,23 @@ judge and write:
 
 The lane's flow was started by hand with the same flow files before the
 run (``make DESIGN=vr_lane final``, 6,853 s beside function runs of the
-bench), so the run's ``lane-flow`` step found it built. This machine runs
+bench), so the run's ``lane-flow`` step found it built. This machine ran
 the flows about 1.5 times slower than release-4's (the lane's synthesis
-62 s against 35 s, the top's detailed route 3,323 s against 2,191 s), and
-the top had not been built when this record was written. The picture is
-the lane's GDS as this run wrote it (``make DESIGN=vr_lane gds-image``).
+62 s against 35 s, the top's detailed route 3,323 s against 2,191 s). The
+run was stopped once, in the top's patch stage, and ``make signoff`` was
+started again on the same build folder, which went on from the last
+finished stage. The machine was shut down while the top's sign-off was
+running, and its build folder was lost with it. So the run gives no
+sign-off verdict for the top, and no flat timing, combined drop or clock
+report of the top. The picture is the lane's GDS as this run wrote it
+(``make DESIGN=vr_lane gds-image``). The top's GDS picture of this run
+(``build/itapua_vr/final/itapua_vr_gds.png``) was byte for byte
+``release-4.png``.
 
 Steps
 =====
 
-``build/signoff/summary.txt`` when this record was written:
+``build/signoff/summary.txt`` of the first start:
 
 ::
 
@@ -42,13 +49,41 @@ Steps
     lane-signoff           pass   1823 s  SIGNOFF PASS vr_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     clock-lane             pass    129 s
 
-The top's flow had finished detailed routing (3,323 s), the post-route
-repair stage (3,287 s) and leakage recovery (580 s), and was routing its
-patch stage. Its sign-off, views, ``model-arcs``, flat timing, drop and
-the top's own checks had not run. The stages that ended match
-release-4's: 106 hold buffers in the repair stage, which left setup at
--4.24 ps on its route as in release-4 (-4.2 ps), for the trim stage to
-mend.
+and of the second start, as far as it went (the lane's steps were run
+again, its flow and views found built):
+
+::
+
+    lane-flow              pass      1 s
+    lane-views             pass      0 s
+    vt-lane                pass     35 s
+    xprop                  pass     38 s
+    floorplan-lane         pass     66 s
+    scan-lane              pass    150 s
+    lane-signoff           pass   1873 s  SIGNOFF PASS vr_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    clock-lane             pass    129 s
+    top-flow               pass   3738 s
+    vt-top                 pass     62 s
+    floorplan-top          pass    195 s
+    scan-top               pass    433 s
+    top-views              pass    487 s
+    model-arcs             pass     13 s
+
+``top-signoff`` was running when the machine was shut down; ``drop``,
+``flat-timing`` and ``clock-top`` had not started.
+
+Top
+===
+
+The top's flow stages took, in seconds: synthesis 83, power grid 174,
+placement 691, clock tree 379, global route 717, detailed route 3,323,
+repair stage 3,287, leakage recovery 580, patch stage 3,517, final stage
+33. They match release-4's where their logs were compared: 106 hold
+buffers in the repair stage, which left setup at -4.24 ps on its route
+(release-4: -4.2 ps); the trim stage changed one cell, as in release-4
+(``_073792_``, OR5x1 from LVT to SLVT); 1,399 hold buffers in the final
+netlist. The top's Vt mix, floorplan and scan shift checks passed on the
+final database and netlist.
 
 Lane
 ====
@@ -91,8 +126,23 @@ views, with the port loads of the final database:
 Its damaged copy, the slow view without the hold arcs of ``rst_n``,
 failed (``missing rst_n (hold_rising)``).
 
-The top's final views were not yet written. Both scripts were run on the
-top's global-route database of this run (slow corner, estimated wires):
+The top's final views (step ``top-views``) passed the check at every
+corner (step ``model-arcs``): 35 pins checked at SS, TT and FF, 35 with
+both arcs, none unread. The top's damaged copy failed. Their arcs, in ps:
+
+==============  =======================  ======================
+Pin             Setup                    Hold
+==============  =======================  ======================
+``scan_en``     SS 4,454 to 4,937;       present at every corner
+                TT 3,198 to 3,293;
+                FF 2,415 to 2,469
+``scan_in[0]``  SS -149.6 to -145.4      SS 194.8 to 203.2
+``test_mode``   SS 334.2 to 348.4        SS 121.8 to 138.2
+``rst_n``       SS 326.9 to 341.2        SS 313.4 to 325.0
+==============  =======================  ======================
+
+Before the top's flow had ended, both scripts were run on its
+global-route database (slow corner, estimated wires):
 
 ======================  ================================  =====================
 Script                  ``model_arcs.py`` on the view      Session's WNS
@@ -124,8 +174,8 @@ after the port:
                   175.1    7.8 6400.3 ^ u_input.beat_data[52]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_R)
 
 The lane's own ``scan_en`` arc is 884 to 960 ps, since the lane's flow
-times its select tree over four cycles. The arcs of the other pins,
-at SS: ``scan_in[0]`` setup -157 to -153 ps and hold 203 to 212 ps,
+times its select tree over four cycles. On the global-route database the
+arcs of the other pins were, at SS: ``scan_in[0]`` setup -157 to -153 ps and hold 203 to 212 ps,
 ``test_mode`` setup 342 to 364 ps and hold 142 to 157 ps, ``rst_n`` setup
 370 to 391 ps and hold 332 to 346 ps.
 
@@ -150,7 +200,8 @@ lines 100% (1,170 of 1,170), branches 99.28% (553 of 557), mutants 29 of
 Not judged
 ==========
 
-The top of this run: its flow had not ended, so its sign-off, views,
-``model-arcs``, flat timing, combined drop, scan shift, Vt mix, floorplan
-check and clock report were not run. The top's figures stay those of
-release-4.
+The top's sign-off, flat timing, combined drop and clock report: the
+machine was shut down while the top's sign-off was running, and the
+build folder was lost with it. The top's sign-off figures stay those of
+release-4. ``make signoff`` was started again, at commit 2af9c8b, on a new
+machine with an empty build folder: run release-6.

@@ -100,8 +100,10 @@ before the top's trim stage and is not recorded.
 
 (15) ``make signoff`` with the workload's sustained rates and the views'
 test-pin arcs, on a machine about 1.5 times slower: the lane reproduced
-release-4 (SIGNOFF PASS, 27 items), the top was still being built when the
-record was written; see release-5.
+release-4 (SIGNOFF PASS, 27 items); the top's flow reproduced release-4's
+(its GDS picture byte for byte), its views passed ``model-arcs`` at every
+corner, and the machine was shut down, with the build folder, during the
+top's sign-off; see release-5.
 
 Areas: lane-route-1 has 7,394 um2 of cells (50.5% of the core) after
 routing. lane-place-1 has 7,066 um2 of cells in a 14,753 um2 core. The top's

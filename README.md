@@ -24,13 +24,17 @@ sustained rates, the views carry the arcs of the test and reset pins, and
 ECO 1's patches apply to the frozen files as they stand.
 
 Run release-5 (`runs/release-5.rst`), a `make signoff` of commit e84809e
-with an empty build folder on this machine, has so far re-run the lane:
-its flow, views, sign-off and own checks. The lane, `vr_lane`, gives
-SIGNOFF PASS, 27 items (setup +10.1 ps at SS, hold +4.2 ps at FF, 56.0%
-utilization, die 13,754.2 um2), every figure as in release-4 but the two
-rates. The top's flow, sign-off, views and own checks of release-5 have
-not run to their end, so the top's figures below are release-4's. In
-release-4 the top, `itapua_vr`, gave SIGNOFF PASS (setup +4.4 ps at SS,
+with an empty build folder, re-ran the lane, `vr_lane`: SIGNOFF PASS, 27
+items (setup +10.1 ps at SS, hold +4.2 ps at FF, 56.0% utilization, die
+13,754.2 um2), every figure as in release-4 but the two rates. It rebuilt
+the top to its final stage and views as in release-4 where compared (the
+GDS picture byte for byte, 1,399 hold buffers), and the top's Vt mix,
+floorplan, scan shift and view arc checks passed. Its machine was shut
+down during the top's sign-off, and the build folder was lost with it.
+Run release-6, the same `make signoff` at commit 2af9c8b on a new machine
+(`runs/release-6.rst`), had not reached the top's sign-off when this
+README was written. So the top's sign-off figures below are release-4's.
+In release-4 the top, `itapua_vr`, gave SIGNOFF PASS (setup +4.4 ps at SS,
 hold +7.2 ps at FF in func and shift, port register skew 41.8 ps, clock
 pin slew 53.1 ps, static drop 0.814%, DRC, routing and LVS clean). Its
 goals item now fails on the two sustained rates of the workload run
@@ -48,12 +52,12 @@ cycle, and within a tile the output one beat a cycle.
 
 The hand-off views carry a setup and a hold arc on every test and reset
 input (integration notes, section 10.1). `make model-arcs` checks them on
-each corner's Liberty. Its check (`checks/timing/model_arcs.py`) passes
-on the lane's three views of release-5, whose unread `test_mode` has no
-arc. The top's final views are not yet rebuilt. On the top's global-route
-database of release-5 the slow view of this script passes the check (35
-of 35 pins), and that of release 1.2's script fails it on 35 arcs (setup
-of `scan_in[31:0]`, `scan_en` and `test_mode`, hold of `rst_n`).
+each corner's Liberty (`checks/timing/model_arcs.py`). In release-5 it
+passed on the lane's three views, whose unread `test_mode` has no arc,
+and on the top's three final views, 35 of 35 pins at each corner. The
+slow view that release 1.2's script wrote from the top's global-route
+database failed it on 35 arcs (setup of `scan_in[31:0]`, `scan_en` and
+`test_mode`, hold of `rst_n`).
 
 The top's hold buffers, 1,399 where the project's own target is hundreds,
 are the other open item (`signoff/pending`, row `itapua_vr_hold_buffers`).
@@ -217,12 +221,13 @@ sign-off 38 min, flat timing 4 min; 4 h 20 min (15,616 s) in all.
   hold of the left-clip register (`u_segment.hold` stuck at 1 for
   `x5_left_clip`), seen only from an all-zero start.
 - The top's `scan_en` is not timed for setup by the flow or by either
-  sign-off mode, which hold it constant. Its setup arc in the top's slow
-  view is 4.15 to 4.66 ns on the global-route database (integration notes,
-  section 10.1), more than one shift cycle.
-- Run release-5 has not yet built the top: its flow, sign-off, views, the
-  top's half of `make model-arcs`, flat timing and the top's own checks
-  are still to run at e84809e.
+  sign-off mode, which hold it constant. Its setup arc in the top's final
+  views of release-5 is 4.45 to 4.94 ns at SS (integration notes, section
+  10.1), more than one 4.0 ns shift cycle.
+- The top's sign-off has not been run on outputs of the present flow
+  files: release-5 lost its build folder during it, and release-6 had not
+  reached it when this README was written. Flat timing, the combined drop
+  and the top's clock report wait on it too.
 - ECO 1: its layout on the final top database (patched specification
   section 13.4) is not built, and `signoff/itapua_vr_eco1.toml` holds only
   the function checks.
