@@ -51,7 +51,9 @@ Top
 The top's flow had run synthesis (151 s), the power grid (307 s),
 placement (1,316 s), the clock tree (611 s) and global routing (1,344 s,
 48 hold buffers as in release-4, setup +10.6 ps and hold +12.1 ps at its
-end in the flow's session), and was in detailed routing.
+end in the flow's session), and was in detailed routing: 80 minutes in,
+1,109 violations were left after its third pass (release-4's whole
+detailed route took 2,191 s).
 
 Not judged
 ==========
