@@ -33,8 +33,10 @@ floorplan, scan shift and view arc checks passed. Its machine was shut
 down during the top's sign-off, and the build folder was lost with it.
 Run release-6, the same `make signoff` at commit 2af9c8b on a new machine
 (`runs/release-6.rst`), reproduced the lane again (SIGNOFF PASS, 27 items,
-`runs/signoff.csv` unchanged) and had not reached the top's sign-off when
-this README was written. So the top's sign-off figures below are release-4's.
+`runs/signoff.csv` unchanged), rebuilt the top as release-5 did (the GDS
+picture byte for byte release-4's, 1,399 hold buffers, the views' arcs as
+release-5's) and was in the top's sign-off when this README was written.
+So the top's sign-off figures below are release-4's.
 In release-4 the top, `itapua_vr`, gave SIGNOFF PASS (setup +4.4 ps at SS,
 hold +7.2 ps at FF in func and shift, port register skew 41.8 ps, clock
 pin slew 53.1 ps, static drop 0.814%, DRC, routing and LVS clean). Its
@@ -53,8 +55,8 @@ cycle, and within a tile the output one beat a cycle.
 
 The hand-off views carry a setup and a hold arc on every test and reset
 input (integration notes, section 10.1). `make model-arcs` checks them on
-each corner's Liberty (`checks/timing/model_arcs.py`). In release-5 it
-passed on the lane's three views, whose unread `test_mode` has no arc,
+each corner's Liberty (`checks/timing/model_arcs.py`). In release-5 and
+release-6 it passed on the lane's three views, whose unread `test_mode` has no arc,
 and on the top's three final views, 35 of 35 pins at each corner. The
 slow view that release 1.2's script wrote from the top's global-route
 database failed it on 35 arcs (setup of `scan_in[31:0]`, `scan_en` and
@@ -108,7 +110,7 @@ Targets against measured results are given below. Each figure names its run
 | Top Vt mix and leakage | SLVT at most 35%, RVT at least 30% | final 96.7% RVT, 3.0% LVT, 0.3% SLVT, 12.55 uW at TT (top cells); before recovery 95.3%, 4.3%, 0.5%, 14.10 uW | release-4, 7e5cf90 | met |
 | Power | given to the integrator | 177.2 mW at TT on the workload run: top cells 20.2 (clock network 7.2), eight SRAMs 54.7 (estimate: typical-only views and the limits' per-macro figures), eight lanes 102.4 (12.8 each); internal 111.6, switching 39.4, leakage 1.2, per-macro figures 25.0 (integration notes, section 6) | release-4, 7e5cf90 | recorded |
 | Flat timing across the hierarchy | met | FLAT TIMING PASS: paths between pins +10.1 ps setup at SS, +3.2 ps hold at FF; crossing paths setup +45.6 ps top to lane, +87.9 ps lane to top at SS, hold +15.6 / +21.7 ps at FF; port paths reported apart (-15.0 ps at SS against a reference moved into a lane) | release-4, 7e5cf90 | met |
-| `make signoff` run time | 5 h on this machine | 4 h 20 min (15,616 s), uninterrupted from a clean checkout, both levels SIGNOFF PASS, on release-4's machine; release-6's machine took 11,112 s for the lane's flow alone (release-4: 4,426 s) | release-4, 7e5cf90; release-6, 2af9c8b | met on release-4's machine, open on release-6's |
+| `make signoff` run time | 5 h on this machine | 4 h 20 min (15,616 s), uninterrupted from a clean checkout, both levels SIGNOFF PASS, on release-4's machine; release-6's machine took 11,112 s for the lane's flow and 16,734 s for the top's stages (release-4: 4,426 s and 8,577 s) | release-4, 7e5cf90; release-6, 2af9c8b | met on release-4's machine, open on release-6's |
 
 ## Layout of the repository
 
@@ -226,8 +228,8 @@ sign-off 38 min, flat timing 4 min; 4 h 20 min (15,616 s) in all.
   views of release-5 is 4.45 to 4.94 ns at SS (integration notes, section
   10.1), more than one 4.0 ns shift cycle.
 - The top's sign-off has not been run on outputs of the present flow
-  files: release-5 lost its build folder during it, and release-6 had not
-  reached it when this README was written. Flat timing, the combined drop
+  files: release-5 lost its build folder during it, and release-6 was
+  running it when this README was written. Flat timing, the combined drop
   and the top's clock report wait on it too.
 - ECO 1: its layout on the final top database (patched specification
   section 13.4) is not built, and `signoff/itapua_vr_eco1.toml` holds only
@@ -236,9 +238,9 @@ sign-off 38 min, flat timing 4 min; 4 h 20 min (15,616 s) in all.
   release-4, within the 5 h asked for, with little margin. The lane's flow
   and the top's flow follow one another, since the top's floorplan reads
   the routed lane's abstract and its placement the routed lane's Liberty.
-  The machine of release-6 runs the flows about 2.5 times slower (the
-  lane's flow 11,112 s against 4,426 s), so there the run takes about
-  twice the 5 h.
+  The machine of release-6 runs the flows 2 to 2.5 times slower (the
+  lane's flow 11,112 s against 4,426 s, the top's stages 16,734 s against
+  8,577 s), so there the run takes about twice the 5 h.
 
 ## Release
 
