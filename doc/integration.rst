@@ -162,7 +162,8 @@ Parent                 M8 and M9 free between the supply straps only where the
 Sign-off timing on the sign-off parasitics, worst slack in ps, from run
 release-4 (one ``make signoff`` from a clean checkout of 7e5cf90, in which
 both levels give SIGNOFF PASS; the top is timed with the lanes as their
-Liberty views):
+Liberty views). Run release-6, on the present flow and checks, gave the
+same figures:
 
 =====  ======  ==============  ==============  ==============  ==============
 Level  Mode    Setup SS        Setup FF        Hold SS         Hold FF
@@ -268,8 +269,8 @@ hold arc on each of these inputs.
 
 The top's ``scan_en`` setup arc is long, because neither sign-off mode nor
 the flow times ``scan_en`` for setup at the top, and the lane's own view
-gives its select tree 960 ps at SS. The top's views of run release-5
-read 4,454 to 4,937 ps at SS, 3,198 to 3,293 ps at TT and 2,415 to
+gives its select tree 960 ps at SS. The top's views of runs release-5
+and release-6 read 4,454 to 4,937 ps at SS, 3,198 to 3,293 ps at TT and 2,415 to
 2,469 ps at FF, more than one 4.0 ns shift cycle at SS, because the pin
 reaches the top's select pins through a chain of placement buffers in
 series. ``scan_en`` must therefore settle at least two shift cycles before

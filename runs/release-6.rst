@@ -11,13 +11,20 @@ flow and checks. Release-5 lost its build folder with its machine during
 the top's sign-off; this run is to give the top's sign-off, flat timing,
 combined drop and clock report on outputs of the present flow files.
 
+Result: the lane SIGNOFF PASS (27 items); the top SIGNOFF OPEN, 28 items
+passed and its goals item open on the two sustained rates alone, which
+``signoff/pending`` lists; every recorded figure but the two rates, the
+combined drop, flat timing and the clock reports as in release-4; the
+GDS picture byte for byte ``runs/release-4.png``, so no picture of its
+own is committed.
+
 Steps
 =====
 
 The first ``make signoff`` ran until the top's detailed routing, 80
-minutes into it, when the run was stopped with the machine's session. The
-build folder was kept, and ``make signoff`` was started again in the same
-clone on it. The flow's stages that had ended were kept (their inputs'
+minutes into it, when the run was stopped. The build folder was kept, and
+``make signoff`` was started again on it, in a new clone of the same
+commit at the same path. The flow's stages that had ended were kept (their inputs'
 content was unchanged); the step driver ran the lane's checks and
 sign-off again, and the top's flow went on from its detailed route.
 ``build/signoff/summary.txt`` of the first run:
@@ -33,8 +40,7 @@ sign-off again, and the top's flow went on from its detailed route.
     lane-signoff           pass   2863 s  SIGNOFF PASS vr_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     clock-lane             pass    207 s
 
-and of the second, when this record was written (``top-flow`` counts from
-the detailed route):
+and of the second (``top-flow`` counts from the detailed route):
 
 ::
 
@@ -52,6 +58,18 @@ the detailed route):
     scan-top               pass    424 s
     top-views              pass    443 s
     model-arcs             pass     12 s
+    top-signoff            pass   3087 s  SIGNOFF OPEN itapua_vr (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+    drop                   pass      0 s
+    clock-top              pass    152 s
+    flat-timing            pass    323 s
+    total                  -     16532 s
+
+``make signoff`` returned 0. The first run took 5 h 32 min up to its stop,
+the second 4 h 36 min. The steps on the run's path add up to 31,468 s
+(8 h 44 min) on this machine: the lane's flow 11,112 s, its views 173 s,
+the top's flow 16,773 s (3,729 s up to global routing in the first run,
+13,044 s in the second), the top's sign-off 3,087 s and flat timing
+323 s; the other steps ran beside them.
 
 This machine runs the lane's flow about 2.5 times slower than release-4's
 and 1.6 times slower than release-5's: 11,112 s against 4,426 s and
@@ -96,7 +114,7 @@ mix, floorplan and scan shift checks passed.
 Top
 ===
 
-The top's flow, stage by stage (the flow's own session figures; where a
+The top's flow, stage by stage (the flow's own timing figures; where a
 figure of release-4, release-5 or top-route-10, whose design release-4
 gave again, is at hand, it is equal):
 
@@ -122,8 +140,54 @@ failed. The arcs equal release-5's to the printed digit (integration
 notes, section 10.1), for example at SS ``scan_en`` setup 4,453.7 to
 4,937.1 ps and ``rst_n`` hold 313.4 to 325.0 ps.
 
+Top sign-off
+============
+
+``signoff run signoff/itapua_vr.toml -j 12 --record`` (3,087 s): SIGNOFF
+OPEN, 28 items passed, goals open, frozen, antenna, rebuilt, faults and
+record not applicable. The goals item passes the outline's three figures
+and fails on the two sustained rates of the workload run, 6.72 crossings
+and 15.46 pixels a cycle against 8.0 and 16.0, which ``signoff/pending``
+lists. Every other item passes as in release-4 (29 items then, when the
+workload run gave 8.00 and 16.00 by the per-band measure). The recorded
+figures, against those that release-4 wrote to ``runs/signoff.csv``:
+
+====================================  ==============  ==============
+Figure                                release-6       release-4
+====================================  ==============  ==============
+Setup slack at SS (func and shift)    +4.385 ps       +4.385 ps
+Hold slack at FF (func and shift)     +7.241 ps       +7.241 ps
+Synthesized cells (sign-off count)    53,757          53,757
+Cell area (top's own cells)           8,343.36 um2    8,343.36 um2
+Wire length                           584,712 um      584,712 um
+Power at TT, workload run             177.224 mW      177.224 mW
+Timed endpoints                       44,663          44,663
+====================================  ==============  ==============
+
+``--record`` rewrote two values of ``runs/signoff.csv``, the top's
+``bench_crossings_per_cycle`` (8 to 6.72) and ``bench_pixels_per_cycle``
+(16 to 15.46); its 16 other figures of the top, and the lane's 16, came
+out as the file held them. The mutants item kept release-4's two
+survivors (``u_lane3.reset`` stuck at 0 for ``x4_valid``,
+``u_lane4.u_segment.hold`` stuck at 1 for ``x5_left_clip``). DRC ran on
+340 of the die's 1,700 windows, as sign-off draws them.
+
+Checks after sign-off
+=====================
+
+- Combined drop: DROP PASS, 0.934% on VDD and 0.919% on VSS (top 0.814 /
+  0.813, lane 0.120 / 0.106), as release-4.
+- Flat timing: FLAT TIMING PASS, paths between pins +10.1 ps setup at SS
+  and +3.2 ps hold at FF; crossing paths setup +45.6 ps top to lane and
+  +87.9 ps lane to top at SS, hold +15.6 and +21.7 ps at FF; port paths
+  reported apart at -15.0 ps at SS (7 endpoints), as release-4.
+- The top's clock report on sign-off's TT parasitics: register skew
+  67.9 ps at SS, 58.2 ps at FF and 59.6 ps at TT; SRAM clock pins -39.5 to
+  +8.0 ps from the registers' mean at SS, and lanes +2.0 to +46.7 ps after
+  it at SS, as release-4; lanes +13.6 to +39.1 ps after it at FF.
+
 Not judged
 ==========
 
-The top's sign-off, combined drop, flat timing and clock report: the
-top's sign-off was running when this record was written.
+``signoff run --release`` was not run on these outputs: the top's
+sign-off is open on its goals item, which ``--release`` fails.

@@ -34,6 +34,7 @@ top-route-10    itapua_vr    sign-off     +4.4 (12)   0           +7.2       0  
 top-cts-3       itapua_vr    global rt.   +10.6 (13)  0           +12.1      0       n/a    c7486e8
 release-4       both         sign-off     +4.4 (14)   0           +7.2       0       0      7e5cf90
 release-5       vr_lane      sign-off     +10.1 (15)  0           +4.2       0       0      e84809e
+release-6       both         sign-off     +4.4 (16)   0           +7.2       0       0      2af9c8b
 ==============  ===========  ===========  ==========  ==========  =========  ======  =====  =========
 
 (1) The placed slack of the netlist with the kit's adder cells, which was
@@ -104,6 +105,13 @@ release-4 (SIGNOFF PASS, 27 items); the top's flow reproduced release-4's
 (its GDS picture byte for byte), its views passed ``model-arcs`` at every
 corner, and the machine was shut down, with the build folder, during the
 top's sign-off; see release-5.
+
+(16) ``make signoff`` of release-5's design, flow and checks on a machine
+about twice as slow as release-4's, in two starts on one build folder:
+the lane SIGNOFF PASS (27 items), the top SIGNOFF OPEN (28 items passed,
+goals open on the two sustained rates alone, listed as pending); every
+other recorded figure, the combined drop, flat timing and the clock
+reports as release-4's, and the GDS picture byte for byte; see release-6.
 
 Areas: lane-route-1 has 7,394 um2 of cells (50.5% of the core) after
 routing. lane-place-1 has 7,066 um2 of cells in a 14,753 um2 core. The top's

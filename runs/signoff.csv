@@ -1,8 +1,8 @@
 name,figure,value
-itapua_vr,bench_crossings_per_cycle,8
+itapua_vr,bench_crossings_per_cycle,6.72
 itapua_vr,bench_cycles,3537
 itapua_vr,bench_cycles_per_tile_two_edge,73
-itapua_vr,bench_pixels_per_cycle,16
+itapua_vr,bench_pixels_per_cycle,15.46
 itapua_vr,cell_area_um2,8343.36
 itapua_vr,core_area_um2,162258
 itapua_vr,die_area_um2,165830

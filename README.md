@@ -23,26 +23,19 @@ has changed. What the runs judge and write has: the workload run gives
 sustained rates, the views carry the arcs of the test and reset pins, and
 ECO 1's patches apply to the frozen files as they stand.
 
-Run release-5 (`runs/release-5.rst`), a `make signoff` of commit e84809e
-with an empty build folder, re-ran the lane, `vr_lane`: SIGNOFF PASS, 27
-items (setup +10.1 ps at SS, hold +4.2 ps at FF, 56.0% utilization, die
-13,754.2 um2), every figure as in release-4 but the two rates. It rebuilt
-the top to its final stage and views as in release-4 where compared (the
-GDS picture byte for byte, 1,399 hold buffers), and the top's Vt mix,
-floorplan, scan shift and view arc checks passed. Its machine was shut
-down during the top's sign-off, and the build folder was lost with it.
-Run release-6, the same `make signoff` at commit 2af9c8b on a new machine
-(`runs/release-6.rst`), reproduced the lane again (SIGNOFF PASS, 27 items,
-`runs/signoff.csv` unchanged), rebuilt the top as release-5 did (the GDS
-picture byte for byte release-4's, 1,399 hold buffers, the views' arcs as
-release-5's) and was in the top's sign-off when this README was written.
-So the top's sign-off figures below are release-4's.
-In release-4 the top, `itapua_vr`, gave SIGNOFF PASS (setup +4.4 ps at SS,
-hold +7.2 ps at FF in func and shift, port register skew 41.8 ps, clock
-pin slew 53.1 ps, static drop 0.814%, DRC, routing and LVS clean). Its
-goals item now fails on the two sustained rates of the workload run
-(`signoff run signoff/itapua_vr.toml --only lock,design,bench,goals` at
-e84809e), which stand in `signoff/pending`:
+Run release-6 (`runs/release-6.rst`), a `make signoff` of commit 2af9c8b
+(the design, flow and checks of e84809e, which are release 1.2's with the
+changes above) with an empty build folder, gave the present verdicts. The
+lane, `vr_lane`: SIGNOFF PASS, 27 items (setup +10.1 ps at SS, hold
++4.2 ps at FF, 56.0% utilization, die 13,754.2 um2). The top, `itapua_vr`:
+SIGNOFF OPEN, 28 items passed, its goals item open on the two sustained
+rates alone (setup +4.4 ps at SS, hold +7.2 ps at FF in func and shift,
+port register skew 41.8 ps, clock pin slew 53.1 ps, static drop 0.814%,
+DRC, routing and LVS clean). Every recorded figure but the two rates, the
+combined drop, flat timing and both clock reports came out as in
+release-4, and the top's GDS picture byte for byte; so the figures below
+name release-4, which first gave them. The two rates stand in
+`signoff/pending`:
 
 | Rate | Target | Sustained | Cause |
 |---|---|---|---|
@@ -55,8 +48,8 @@ cycle, and within a tile the output one beat a cycle.
 
 The hand-off views carry a setup and a hold arc on every test and reset
 input (integration notes, section 10.1). `make model-arcs` checks them on
-each corner's Liberty (`checks/timing/model_arcs.py`). In release-5 and
-release-6 it passed on the lane's three views, whose unread `test_mode` has no arc,
+each corner's Liberty (`checks/timing/model_arcs.py`). In release-6 it
+passed on the lane's three views, whose unread `test_mode` has no arc,
 and on the top's three final views, 35 of 35 pins at each corner. The
 slow view that release 1.2's script wrote from the top's global-route
 database failed it on 35 arcs (setup of `scan_in[31:0]`, `scan_en` and
@@ -95,7 +88,7 @@ Targets against measured results are given below. Each figure names its run
 | Lane clock | slew 60 ps at TT | latency 268 ps, skew 33 ps, slew 27.3 ps | release-4, 7e5cf90 | met |
 | Lane insertion delay | a lane target | routed SS 237, TT 176, FF 142 ps | lane-route-3 (clock report on its sign-off parasitics), 8c90a1b | recorded |
 | Lane Vt mix and leakage | SLVT at most 35%, RVT at least 30% | after recovery 92.2% RVT, 7.4% LVT, 0.5% SLVT, 12.97 uW at TT; before 82.6%, 16.4%, 1.0%, 18.49 uW | lane-route-3, 8c90a1b; VT PASS in release-4, 7e5cf90 | met |
-| Outline | 3:2; in the limits as goals: top die at most 165,831 um2, width 1.49 to 1.51 times height; lane die at most 13,755 um2 | top die 498.528 x 332.640 um (1.4987, 165,830.4 um2), core 494.208 x 328.320 um (162,258.4 um2); lane die 115.776 x 118.800 um (13,754.2 um2), core 113.616 x 116.640 um (13,252.2 um2); goals item passes on both levels | release-4, 7e5cf90 | met |
+| Outline | 3:2; in the limits as goals: top die at most 165,831 um2, width 1.49 to 1.51 times height; lane die at most 13,755 um2 | top die 498.528 x 332.640 um (1.4987, 165,830.4 um2), core 494.208 x 328.320 um (162,258.4 um2); lane die 115.776 x 118.800 um (13,754.2 um2), core 113.616 x 116.640 um (13,252.2 um2); outline goals pass on both levels | release-4, 7e5cf90 | met |
 | Channels | at most 12 um | 10.368 um | top-route-4, 8e39670 | met |
 | Keep-out | 20 x 20 um, north half, no cells, no routing below M5 | 20.088 x 20.250 um, blockages on M1 to M4 | top-route-4 floorplan check, 8e39670 | met at floorplan |
 | Spine track demand | (derived) | worst cut 41% over the SRAMs, 29% elsewhere | top-route-4 placement (trial), c62e9dd | recorded |
@@ -110,7 +103,7 @@ Targets against measured results are given below. Each figure names its run
 | Top Vt mix and leakage | SLVT at most 35%, RVT at least 30% | final 96.7% RVT, 3.0% LVT, 0.3% SLVT, 12.55 uW at TT (top cells); before recovery 95.3%, 4.3%, 0.5%, 14.10 uW | release-4, 7e5cf90 | met |
 | Power | given to the integrator | 177.2 mW at TT on the workload run: top cells 20.2 (clock network 7.2), eight SRAMs 54.7 (estimate: typical-only views and the limits' per-macro figures), eight lanes 102.4 (12.8 each); internal 111.6, switching 39.4, leakage 1.2, per-macro figures 25.0 (integration notes, section 6) | release-4, 7e5cf90 | recorded |
 | Flat timing across the hierarchy | met | FLAT TIMING PASS: paths between pins +10.1 ps setup at SS, +3.2 ps hold at FF; crossing paths setup +45.6 ps top to lane, +87.9 ps lane to top at SS, hold +15.6 / +21.7 ps at FF; port paths reported apart (-15.0 ps at SS against a reference moved into a lane) | release-4, 7e5cf90 | met |
-| `make signoff` run time | 5 h on this machine | 4 h 20 min (15,616 s), uninterrupted from a clean checkout, both levels SIGNOFF PASS, on release-4's machine; release-6's machine took 11,112 s for the lane's flow and 16,734 s for the top's stages (release-4: 4,426 s and 8,577 s) | release-4, 7e5cf90; release-6, 2af9c8b | met on release-4's machine, open on release-6's |
+| `make signoff` run time | 5 h on this machine | 4 h 20 min (15,616 s), uninterrupted from a clean checkout, both levels SIGNOFF PASS, on release-4's machine; on release-6's machine the steps on the run's path add up to 8 h 44 min (31,468 s; lane flow 11,112 s and top stages 16,734 s against release-4's 4,426 s and 8,577 s) | release-4, 7e5cf90; release-6, 2af9c8b | met on release-4's machine, open on release-6's |
 
 ## Layout of the repository
 
@@ -225,12 +218,8 @@ sign-off 38 min, flat timing 4 min; 4 h 20 min (15,616 s) in all.
   `x5_left_clip`), seen only from an all-zero start.
 - The top's `scan_en` is not timed for setup by the flow or by either
   sign-off mode, which hold it constant. Its setup arc in the top's final
-  views of release-5 is 4.45 to 4.94 ns at SS (integration notes, section
+  views of release-6 is 4.45 to 4.94 ns at SS (integration notes, section
   10.1), more than one 4.0 ns shift cycle.
-- The top's sign-off has not been run on outputs of the present flow
-  files: release-5 lost its build folder during it, and release-6 was
-  running it when this README was written. Flat timing, the combined drop
-  and the top's clock report wait on it too.
 - ECO 1: its layout on the final top database (patched specification
   section 13.4) is not built, and `signoff/itapua_vr_eco1.toml` holds only
   the function checks.
@@ -240,7 +229,8 @@ sign-off 38 min, flat timing 4 min; 4 h 20 min (15,616 s) in all.
   the routed lane's abstract and its placement the routed lane's Liberty.
   The machine of release-6 runs the flows 2 to 2.5 times slower (the
   lane's flow 11,112 s against 4,426 s, the top's stages 16,734 s against
-  8,577 s), so there the run takes about twice the 5 h.
+  8,577 s): there the steps on the run's path add up to 8 h 44 min
+  (31,468 s), against the 5 h asked for.
 
 ## Release
 
@@ -254,7 +244,9 @@ limits with the outline goals. Its figures come from run release-4, one
 uninterrupted `make signoff` from a clean checkout of 7e5cf90 (4 h 20 min, 15,616 s,
 `runs/release-4.rst`), in which both levels give SIGNOFF PASS with the
 lock item judged and the outline goals passed, and every own check passes.
-`runs/signoff.csv` is that run's record of both sign-off runs.
+`runs/signoff.csv` held that run's record of both sign-off runs; releases
+5 and 6 rewrote only the two rates, which the workload run now gives
+sustained.
 
 The release bars were run on release-4's outputs, each level in a folder
 of its own (`signoff run signoff/NAME.toml --release`), and both pass:
